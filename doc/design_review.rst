@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Each finding below was
+shown with a failing case. The plan and the specification carry the fix, and
+the last column names the test or run that covers it. Findings DR-1 to DR-12
+come from the first reading. R2-1 to R2-4 come from a second reading of the
+plan, and each held for the plan as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A BIST start passes the idle check while the next beat is already
+       accepted. The beat reaches staging during the first March write sweep,
+       so a row is lost or a good macro is flagged.
+     - Serious
+     - Starting is a sequence: drop every ``lw_ready``, wait 16 edges for the
+       pipelines to empty, then check idle and start or refuse.
+     - Bench run ``test=bist`` (start with beats in flight and with a
+       workgroup in staging: refused, no row lost or changed, no flag).
+   * - DR-2
+     - ``rst_n`` alone in mid-traffic clears the credit count while setup
+       still returns credits, and a producer that was not reset continues its
+       slot rotation out of API order.
+     - Serious
+     - ``rst_n`` is the cluster's core reset, shared with producer and setup.
+       Credits are ignored in reset, the count saturates, and an excess
+       credit is a sticky error.
+     - Bench runs ``test=reset_core`` and ``test=reset_both`` (order and
+       credits after release), ``test=apb`` (excess credit).
+   * - DR-3
+     - After 256 primitives, a 2-lane primitive beat that carries the
+       end-of-workgroup tag is dropped whole. The slot never ends and merges
+       with its next workgroup.
+     - Serious
+     - Only the excess lanes and word-15 data are dropped, the tag always
+       acts, and the counts stop at 240 and 256.
+     - Bench run ``test=limits`` (257th primitive, 241st vertex, word 15,
+       each on the end-of-workgroup beat).
+   * - DR-4
+     - With synchronous resets behind a synchronizer, ``lw_ready`` and
+       ``ro_valid`` hold their old values for about four edges after the
+       assertion, so transfers complete into logic that is in reset.
+     - Serious
+     - The handshake outputs are also forced low by the raw reset pin, with
+       a bounded path in the constraints.
+     - Assertions in every bench run, and the reset runs at every cycle
+       offset of a transfer.
+   * - DR-5
+     - An empty workgroup is 0 rows. The partition never ends its drain and
+       a sideband entry queued for it shifts every later workgroup's
+       sideband.
+     - Serious
+     - An empty workgroup takes its turn with no rows, no descriptor and no
+       change of ``vbase``. The partition answers its grant with ``dr_last``
+       alone.
+     - Bench run ``test=limits`` (one empty workgroup between full ones, four
+       in a row).
+   * - DR-6
+     - The first floorplan needed about 3,400 wires across the spine's
+       mid-height against 3,700 tracks, and relied on M7 crossings that do
+       not exist.
+     - Serious
+     - Slices' even and odd macros sit together, drain selects sit beside
+       the pair pins, one copy of the input bus crosses mid-height, and
+       north-south buses run on M5 and M7. About 1,600 wires cross.
+     - The first global route of the top, judged on the spine's congestion
+       map, in its run record.
+   * - DR-7
+     - At a rebase width of 8, primitive rows arrive every other cycle and
+       every second one misses its half's write phase (273 cycles a full
+       workgroup, not 257).
+     - Minor
+     - A one-row holding register at the ring write, generated at width 8.
+     - The ``retire_cycles`` figure of the workload run at the chosen width.
+   * - DR-8
+     - The spine's area was stated against the wrong denominator.
+     - Minor
+     - One denominator: the core less the partition outlines (26,700 um2).
+     - The project's utilization check on the placed top.
+   * - DR-9
+     - The layer plan named M7 for east-west crossings, but M7 is vertical.
+     - Minor
+     - East-west crossings use M6.
+     - The first global route of the top.
+   * - DR-10
+     - The grant-to-output latency cannot be seen at the ports.
+     - Minor
+     - The specification states the port figure (17 or 18 edges from the
+       end-of-workgroup beat), and a probe test measures each partition's
+       edges.
+     - Bench figure ``eow_to_row`` and the probe test.
+   * - DR-11
+     - The budgets had no room for SRAM hold repair (3,312 inputs at 50 ps).
+     - Minor
+     - SRAM clock pins are fed about 50 ps early, and the size table counts
+       placed cells.
+     - The first clock-tree run of each level, with the hold cells at SRAM
+       inputs counted.
+   * - DR-12
+     - The lane-write wire to the far pair is about 320 um, not 260.
+     - Minor
+     - The partition's input budget is derived from 320 um.
+     - Placed timing of the spine-to-partition lane-write paths at the slow
+       corner.
+   * - R2-1
+     - Setup leaves its shared reset two edges before the packer and sends
+       its first credits while the packer still ignores them. Nothing returns
+       them, so a small buffer hangs.
+     - Serious
+     - A registered north-edge output, ``ro_credit_ready``, is low from the
+       assertion of ``rst_n`` until the credit counter counts. Setup sends
+       credits only after it samples it high.
+     - Bench reset runs (credits withheld until ``ro_credit_ready``, a credit
+       sent before it is ignored), and the credit model in ``model.rst``.
+   * - R2-2
+     - With credits withheld, small workgroups (a primitive-only one takes a
+       single row) fill more descriptors than the queue holds, and the
+       sideband of every later row is wrong.
+     - Serious
+     - A free descriptor is a second condition of every non-empty grant. The
+       queue holds 16 entries.
+     - Bench run ``test=ring_full`` with many small workgroups, and the
+       allocator model.
+   * - R2-3
+     - A workgroup writes only words 0 to 3 of its vertices. Rows for words 4
+       to 14 still hold the previous workgroup's data and are drained as the
+       new one's.
+     - Serious
+     - Every word must use word 0's lane counts. Each word's own lane total
+       is kept, lanes beyond it drain as zero, and a total that differs from
+       ``nv`` sets a sticky error.
+     - Bench run ``test=limits`` (words written with fewer lanes).
+   * - R2-4
+     - In test mode ``scan_clk`` drives both the core and the APB roots, so
+       capture paths between the two domains are live between two trees of
+       very different size, and no sign-off mode times their hold.
+     - Serious
+     - A capture timing run (``test_mode`` 1, ``scan_en`` 0) over the
+       crossing paths, with hold repaired in the flow.
+     - Not built yet: the capture run joins the flat timing script with the
+       clock trees, and is listed as open.

@@ -1,0 +1,240 @@
+Plan
+====
+
+The mesh output packer sits between the mesh-shader workgroups of one GPU
+geometry cluster and its primitive setup. Workgroups write vertex attributes
+and primitives on one shared lane-write bus, 16 lanes of 32 bits a beat, with
+any lanes inactive. The packer squeezes out the inactive lanes, stages each
+workgroup in its own SRAM buffer, and retires the workgroups in API order into
+a 512-row ring that streams to setup, one 512-bit row a cycle. The GPU has
+eight packers, one per cluster. This one is built in ASAP7 at 1.06 GHz
+(943 ps at SS, 0.63 V, 100 C) as a top level, ``mop_top``, that holds the
+spine logic, the ring and four copies of one hardened partition,
+``mop_part``.
+
+What is seen at the ports and registers is in ``interface.rst``. This document
+explains how the design is built and derives its sizes and margins.
+
+Data flow
+---------
+
+A beat enters the spine's input register at the south edge and is steered to
+the partition that owns its slot. In the partition a prefix count and a
+log-depth pack network move the valid lanes down to lanes 0 to k-1 in order.
+The row assembler keeps one 512-bit partial row for each of the 16 streams
+(15 attribute words and the primitives), rotates the packed lanes to the
+stream's fill offset, and writes every completed row to the staging buffer.
+Vertices are stored attribute-wise in blocks of 16, so row ``15*b + w`` holds
+word ``w`` of vertices ``16b`` to ``16b+15``, and the primitive rows start at
+225. A full workgroup (240 vertices, 256 primitives) is 241 rows.
+
+When the workgroup's end-of-workgroup beat has reached staging, the spine's
+reorder allocator waits for the slot's turn in API order (slots 0, 1, 2, 3,
+0 and so on), reserves the workgroup's rows at the running ring offset, and
+grants the drain with ``vbase``, the ring vertex number of the workgroup's
+first vertex. The partition reads its rows in ring order, takes each stream's
+last, incomplete row from the assembler instead of the SRAM, zeroes the lanes
+beyond each row's count, rebases the primitive indices to ring vertex numbers,
+and drives the rows on its drain bus. The spine selects the granted
+partition's bus into the ring, which is split into even and odd rows so that
+one half is written while the other is read. Rows leave the north edge in
+order, one a cycle, against credits from setup.
+
+For example, a workgroup of 20 vertices and 5 primitives uses two vertex
+blocks (30 rows, the second block holding 4 valid lanes) and one primitive
+row, 31 rows in all. If the three workgroups before it had 240, 17 and 100
+vertices, its ``vbase`` is 357 and its first primitive ``(0, 1, 2)`` leaves
+as ``v0 = 357``, ``v1 = 358``, ``v2 = 359``.
+
+Pipeline
+--------
+
+Edge 0 is the clock edge that accepts a beat at the south edge.
+
+=====  ===========================================================  ==========
+Edge   Lane-write path                                              Place
+=====  ===========================================================  ==========
+0      Spine input register                                         spine
+1      Partition input register (up to 320 um from the spine)       partition
+2      Prefix count                                                 partition
+3      Pack                                                         partition
+4      Rotate to the stream's fill offset, count update             partition
+5      Merge into the partial row, or the completed row into the    partition
+       write-data register (the BIST mux follows)
+6      Staging write                                                partition
+=====  ===========================================================  ==========
+
+That is 6 edges against a budget of 8. Edge 0 of the drain path is the edge
+that sets the allocator's grant register.
+
+=====  ===========================================================  ==========
+Edge   Drain path                                                   Place
+=====  ===========================================================  ==========
+1      Partition grant register                                     partition
+2      Read address register (the BIST mux follows)                 partition
+3      Staging read, and the partial-row selection                  partition
+4      Capture flop                                                 partition
+5      Rebase, lane zeroing, drain output register                  partition
+6      Pair select, select between the pairs, ring write-data       spine
+       register
+7      Ring write, in the row's half's write phase                  spine
+8      Ring read, in the opposite phase                             spine
+9      Capture flop, which is the ``ro_*`` output register          spine
+=====  ===========================================================  ==========
+
+That is 9 edges against a budget of 10. The allocator grants no earlier than 8
+edges after the end-of-workgroup beat, because the last beat reaches staging
+at edge 6 and the partition needs its final counts at the grant. A grant
+waits one more edge when the ring's phase would put the first row in its
+half's read phase. The first row of an idle packer therefore leaves 17 or 18
+edges after the end-of-workgroup beat.
+
+Rate. A full workgroup is 241 beats on the bus and 241 rows out, so the bus
+and the ring each need 241 cycles a workgroup. The four slots overlap one
+workgroup's drain with the next one's fill, and back-to-back grants leave no
+bubble, so the sustained rate is about 241 cycles a workgroup against the
+limit of 276. At a rebase width of 8 the 16 primitive rows take two cycles
+each, which gives 257 cycles.
+
+Sizes
+-----
+
+=================  ========  ==========  ======  =======================
+Level              Cells     Flip-flops  Macros  Area (um2)
+=================  ========  ==========  ======  =======================
+``mop_part``       24,000    12,300      4       21,500 outline, 52%
+spine              16,000    2,500       8       26,700 region, 50%
+total              112,000   51,700      24      about 112,700 core
+=================  ========  ==========  ======  =======================
+
+The estimates count placed cells, so clock-tree, repeater and hold cells are
+in them. The partition's flip-flops are mostly the 16 partial rows (8,192),
+and the rest are the six pipeline registers of 512 bits and their control:
+input, prefix, pack, rotate, write data, capture and drain output.
+
+The rebase width (``REBASE_WIDTH`` in ``mop_pkg``) is the one parameter that
+moves the partition's size: 16 primitives a cycle needs 48 adders of 10 bits
+and 48 comparators, 8 needs half of them and a second cycle for each
+primitive row. It is chosen after the first synthesis as the width that
+brings the partition nearest its estimate.
+
+Floorplan
+---------
+
+The core is 322 x 350 um. The partitions are 125 x 172 um each, in two pairs
+beside a spine 72 um wide, with a 6 um channel between the members of a pair
+(125 + 72 + 125 = 322 um across, 172 + 6 + 172 = 350 um up). The spine's
+region is the core less the four partition outlines, 112,700 - 86,000 =
+26,700 um2, channels included. ``u_part0`` (south-west) and ``u_part1``
+(north-west) are placed R0, and ``u_part2`` (south-east) and ``u_part3``
+(north-east) are placed MY, so every partition's pin edge faces the spine.
+
+The ring's eight macros stand in the middle of the spine as two columns of
+four (2 x 16.72 = 33.4 um wide, 4 x 84 = 336 um tall). The west column holds
+bits 255:0 with its pins facing west, the east column bits 511:256 with its
+pins facing east. In each column the even and odd macros of one 128-bit slice
+sit together, the lower slice in the south half and the upper slice in the
+north half. That leaves a logic lane of (72 - 33.4) / 2 = 19.3 um on each
+side for the drain selects, write-data and read-select logic of its 256 bits.
+
+Lane writes, APB, scan, clocks and resets enter on the south edge. Ring rows
+leave, and credits enter, on the north edge.
+
+Partition
+~~~~~~~~~
+
+The four staging macros form a 2 x 2 block against the partition's outer
+(west) edge, pins facing east, with an 8 um channel between the two columns
+(2 x 16.72 + 8 = 41.4 um wide, 2 x 84 = 168 um tall). The partial rows fill
+the middle, and the input pipeline and the drain registers lie along the pin
+edge. The macros take 4 x 1,404 = 5,618 um2, so 52% of the outline leaves
+21,500 x 0.52 - 5,618 = 5,562 um2 for cells.
+
+The partition has 1,200 pins, all on its east edge: 599 inputs (``lw_*`` 535,
+``dr_grant`` and ``dr_vbase`` 11, ``bist_start``, ``clk``, ``rst_n``,
+``test_mode``, ``scan_en`` and 48 scan inputs) and 601 outputs (``dr_*`` 514,
+BIST 38, ``err`` and 48 scan outputs). On M4 alone (48 nm pitch) the 172 um
+edge has about 3,580 horizontal tracks, so the pins take about a third of
+them.
+
+Pins
+~~~~
+
+The top has 1,563 pins. The south edge holds 1,037 (lane write 541 with
+``lw_ready``, APB 81, scan 409, ``test_mode``, clocks and resets) and the
+north edge 526 (``ro_*`` 525 and ``ro_credit``). Top-level nets cannot use
+the area over a partition, where M6 is the partition's and M8 is power, so the
+south pins lie within the spine's width or reach it along the core margin.
+
+Port budgets
+------------
+
+The top's port budgets are the specification's: lane write 380 ps, ring
+output and credits 470 ps, APB 4 ns, each counted from the mean clock arrival
+at the port registers.
+
+Every partition port is registered on both sides of the boundary, so each
+crossing is one flip-flop, a wire and one flip-flop. The longest is the lane
+write from the spine's input register at the south edge to the input register
+of the far (north) pair, about 320 um. We give the spine's side 450 ps of the
+943 ps (clock-to-output, about 320 um of buffered wire), which leaves the
+partition 943 - 450 - 30 = 463 ps from its pin to its first flip-flop. The
+drain outputs get the same split: the partition has 463 ps from its output
+register to the pin, and the spine 450 ps for its wire, the two 2:1 selects
+and the ring write-data register's setup.
+
+Clocks and resets
+-----------------
+
+===========  ========  ===================================================
+Clock        Period    Drives
+===========  ========  ===================================================
+``clk``      943 ps    Datapath, allocator, ring, BIST engines, registers
+``pclk``     10 ns     The APB side of the bridge only
+``scan_clk`` 10 ns     Scan shift; in test mode both roots
+===========  ========  ===================================================
+
+``clk`` and ``pclk`` are asynchronous. The APB bridge crosses with a
+four-phase request and acknowledge through two-flop synchronizers, with the
+address and write data held stable in ``pclk`` registers while the request is
+high. In test mode a clock mux at the top selects ``scan_clk`` for both the
+core and the APB roots. Every SRAM clock pin is fed about 50 ps ahead of the
+registers that drive its inputs, which covers the macro's 50 ps hold with few
+delay cells.
+
+``rst_n`` and ``presetn`` are asynchronous at the top and each synchronized in
+the spine. ASAP7's scan flip-flops have no asynchronous reset, so every
+flip-flop has a synchronous reset or none, and the handshake outputs are also
+forced low by their raw reset pin. The partitions take a synchronous reset
+from the spine's reset pipeline, and the spine's own logic waits the same
+number of edges, so all five core parts leave reset on the same edge.
+
+Layers and power
+----------------
+
+Partitions route on M1 to M6 and have their supply pins on M6 straps. The top
+routes signals on M1 to M7, with north-south buses on M5 and M7 over the ring
+columns and east-west crossings on M6, and carries power on M8 and M9,
+joining the partitions' M6 straps through stacked vias.
+
+The 3% static IR-drop limit is shared: 2.0% for the top (from the M9 pins
+down to the spine's rails and the partitions' pins) and 1.0% inside each
+partition. Every macro is taken at 2.5 mW.
+
+Scan
+----
+
+Chains are built per clock domain and per level, at most 300 flip-flops each:
+48 in each partition (12,300 / 48 = 256 a chain, 15% spare) and 12 in the
+spine (about 210 a chain), 204 at the top. Clock gates are ``ICGx1`` behind a
+wrapper with the test enable tied to ``scan_en``.
+
+Verification
+------------
+
+The specification came first, then a reference model (``tb/mop_model.sv``)
+and the self-checking top-level testbench, which was written from the
+specification alone. Murphi models of the ring, allocator and credit
+protocol are described in ``model.rst``. Sign-off runs at two levels,
+``mop_part`` (tested where it stands in the top's testbench, instance
+``dut.u_part0``) and ``mop_top``.

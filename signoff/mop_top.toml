@@ -1,0 +1,35 @@
+include = "signoff/mop_top.limits.toml"
+design = "designs/mop_top.json"
+patience = 4
+
+[files]
+synth = "build/top/synth/mop_top.v"
+def = "build/top/final/mop_top.def"
+gds = "build/top/final/mop_top.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "mop_part"
+lef = "build/part/views/mop_part.lef"
+gds = "build/part/final/mop_part.gds"
+lib = { slow = "build/part/views/mop_part_slow.lib", typical = "build/part/views/mop_part_typical.lib", fast = "build/part/views/mop_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mop_top/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/mop_top/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mop_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
