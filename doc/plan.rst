@@ -186,13 +186,13 @@ and the ring write-data register's setup.
 Clocks and resets
 -----------------
 
-===========  ========  ===================================================
-Clock        Period    Drives
-===========  ========  ===================================================
-``clk``      943 ps    Datapath, allocator, ring, BIST engines, registers
-``pclk``     10 ns     The APB side of the bridge only
-``scan_clk`` 10 ns     Scan shift; in test mode both roots
-===========  ========  ===================================================
+============  ========  ===================================================
+Clock         Period    Drives
+============  ========  ===================================================
+``clk``       943 ps    Datapath, allocator, ring, BIST engines, registers
+``pclk``      10 ns     The APB side of the bridge only
+``scan_clk``  10 ns     Scan shift, and both roots in test mode
+============  ========  ===================================================
 
 ``clk`` and ``pclk`` are asynchronous. The APB bridge crosses with a
 four-phase request and acknowledge through two-flop synchronizers, with the
