@@ -344,8 +344,9 @@ Every read is compared after the functional capture flop. A mismatch in bits
 which is a multiple-input signature register on the primitive polynomial
 ``x^32 + x^22 + x^2 + x + 1``, the parallel form of the serial signature
 analysis in *Signature Analysis in Microcomputer Systems*. A fault-free run
-gives a signature that depends only on the engine's size, so the expected
-values are those of a clean run.
+leaves every signature at 0, because each read folds 16 equal words. Note
+that two faults at the same bit of two 32-bit words of one read cancel in the
+fold. The per-macro compare still flags them.
 
 Reset
 ~~~~~
@@ -397,7 +398,8 @@ Partition ``mop_part``
 
 Each partition owns one slot. Its ports are registered on both sides of the
 boundary: the spine drives every input from a flip-flop and registers every
-output, and the partition does the same.
+output, and the partition does the same. The end-of-workgroup tag does not
+reach the partition, because only the spine acts on it.
 
 Ports
 ~~~~~
@@ -410,7 +412,6 @@ Port                     Dir   Description
 ``lw_valid``             in    A beat for this slot
 ``lw_prim``              in    Primitive beat
 ``lw_word[3:0]``         in    Attribute word
-``lw_eow``               in    End of workgroup
 ``lw_mask[15:0]``        in    Lane mask
 ``lw_data[511:0]``       in    Lane data
 ``dr_grant``             in    Drain this slot's workgroup (one cycle)

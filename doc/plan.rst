@@ -150,7 +150,7 @@ the middle, and the input pipeline and the drain registers lie along the pin
 edge. The macros take 4 x 1,404 = 5,618 um2, so 52% of the outline leaves
 21,500 x 0.52 - 5,618 = 5,562 um2 for cells.
 
-The partition has 1,200 pins, all on its east edge: 599 inputs (``lw_*`` 535,
+The partition has 1,199 pins, all on its east edge: 598 inputs (``lw_*`` 534,
 ``dr_grant`` and ``dr_vbase`` 11, ``bist_start``, ``clk``, ``rst_n``,
 ``test_mode``, ``scan_en`` and 48 scan inputs) and 601 outputs (``dr_*`` 514,
 BIST 38, ``err`` and 48 scan outputs). On M4 alone (48 nm pitch) the 172 um
