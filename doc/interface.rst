@@ -343,9 +343,11 @@ Every read is compared after the functional capture flop. A mismatch in bits
 
 which is a multiple-input signature register on the primitive polynomial
 ``x^32 + x^22 + x^2 + x + 1``, the parallel form of the serial signature
-analysis in *Signature Analysis in Microcomputer Systems*. A fault-free run
-leaves every signature at 0, because each read folds 16 equal words. Note
-that two faults at the same bit of two 32-bit words of one read cancel in the
+analysis in *Signature Analysis in Microcomputer Systems*. The signature is
+set to all ones when an engine starts. A fault-free read folds to 0, because
+it folds 16 equal words, so a clean run ends at a value that depends only on
+the number of reads (1,280 for a partition, 2,560 for the ring). Note that
+two faults at the same bit of two 32-bit words of one read cancel in the
 fold. The per-macro compare still flags them.
 
 Reset

@@ -28,6 +28,10 @@ module mop_bist #(
   localparam int GROUPS = WIDTH / 32;
   localparam int GROUPS_PER_SLICE = GROUPS / SLICES;
   localparam logic [31:0] POLY = 32'h0040_0007;
+
+  // A clean read folds to zero, so the signature starts at all ones: a stuck
+  // or unclocked register then reads differently from a clean run.
+  localparam logic [31:0] SIG_SEED = 32'hFFFF_FFFF;
   localparam logic [ADDR_BITS-1:0] LAST_ADDR = '1;
 
   logic [2:0] element;
@@ -153,7 +157,7 @@ module mop_bist #(
       sig <= '0;
     end else if (start && !busy) begin
       fail <= '0;
-      sig <= '0;
+      sig <= SIG_SEED;
     end else if (check) begin
       for (int h = 0; h < HALVES; h++) begin
         for (int k = 0; k < SLICES; k++) begin
