@@ -1,0 +1,3 @@
+# Partition, scan shift
+set mop_part_mode shift
+source constraints/mop_part/mop_part.sdc

@@ -1,0 +1,77 @@
+{
+  "top": "mop_part",
+  "files": [
+    "rtl/mop_pkg.sv",
+    "rtl/mop_clock_gate.sv",
+    "rtl/mop_sram.sv",
+    "rtl/mop_part_input.sv",
+    "rtl/mop_prefix.sv",
+    "rtl/mop_pack.sv",
+    "rtl/mop_rotate.sv",
+    "rtl/mop_assembler.sv",
+    "rtl/mop_staging.sv",
+    "rtl/mop_rebase.sv",
+    "rtl/mop_drain.sv",
+    "rtl/mop_bist.sv",
+    "rtl/mop_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mop_tb",
+    "files": [
+      "rtl/mop_sync.sv",
+      "rtl/mop_reset.sv",
+      "rtl/mop_clock_mux.sv",
+      "rtl/mop_input.sv",
+      "rtl/mop_regs.sv",
+      "rtl/mop_apb.sv",
+      "rtl/mop_bist_seq.sv",
+      "rtl/mop_alloc.sv",
+      "rtl/mop_ring_write.sv",
+      "rtl/mop_ring_read.sv",
+      "rtl/mop_ring.sv",
+      "rtl/mop_top.sv",
+      "tb/mop_model.sv",
+      "tb/mop_stimulus.sv",
+      "tb/mop_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mop_part/config.mk",
+    "sdc": [
+      "constraints/mop_part/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,3 @@
+# After the floorplan: scan flops
+
+source flow/common/scan_swap.tcl

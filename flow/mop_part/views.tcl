@@ -1,0 +1,27 @@
+# Abstract views of the partition for the top: the LEF, or the Liberty of one
+# corner. Each corner gets a session of its own, since a session with several
+# corners gives every view the slow corner's clock-to-output.
+
+set database $::env(VIEW_DATABASE)
+set out $::env(VIEW_OUT)
+
+if {$::env(VIEW_KIND) eq "lef"} {
+  read_db $database
+  write_abstract_lef -bloat_occupied_layers $out
+  exit
+}
+
+foreach library $::env(VIEW_LIBS) {
+  read_liberty $library
+}
+read_db $database
+
+# The SDC comes without set_driving_cell, whose cell the timing model would
+# count into every arc.
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# The model carries only the partition's own clock latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name mop_part_$::env(VIEW_CORNER) $out

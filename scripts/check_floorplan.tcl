@@ -1,0 +1,212 @@
+# Floorplan and scan targets of a placed partition (CHECK_DEF, CHECK_LEFS, CHECK_CONFIG); any FAIL exits 1
+
+set target_utilization 52.0
+set macro_channel 8.0
+set chain_limit 300
+set chain_count 48
+set top_layer M6
+
+set failures 0
+proc verdict {name ok text} {
+  global failures
+  puts [format "%-14s %-4s %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
+  if {!$ok} { incr failures }
+}
+
+# Flow settings
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] \n] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+  if {![dict exists $settings $name]} {
+    verdict settings 0 "$name is not set in $::env(CHECK_CONFIG)"
+    exit 1
+  }
+}
+
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+proc um {value} { global dbu; expr {$value / double($dbu)} }
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+
+# Cells and macros
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Utilization: placed cells and macros over the outline
+set area 0.0
+foreach inst [concat $cells $macros] {
+  set master [$inst getMaster]
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $area / $die_area}]
+verdict utilization [expr {$utilization <= $target_utilization}] \
+  [format "%.1f%% (%.0f um2 of %.0f um2, target %.1f%%)" $utilization $area $die_area $target_utilization]
+
+# Macros: a 2 x 2 block against the west edge, pins facing east, 8 um channel
+set ok [expr {[llength $macros] == 4}]
+set text "[llength $macros] macros"
+set columns {}
+set rows {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  lappend columns [$box xMin]
+  lappend rows [$box yMin]
+  set east 1
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[[$term getBBox] xMax] != [$box xMax]} { set east 0 }
+  }
+  if {!$east} {
+    set ok 0
+    append text ", [$inst getName] ([$inst getOrient]) has pins off its east edge"
+  }
+}
+set columns [lsort -integer -unique $columns]
+set rows [lsort -integer -unique $rows]
+if {[llength $macros]} {
+  set width [[[lindex $macros 0] getMaster] getWidth]
+  set height [[[lindex $macros 0] getMaster] getHeight]
+}
+if {$ok} {
+  set channel [um [expr {[lindex $columns end] - [lindex $columns 0] - $width}]]
+  set block_ok [expr {[llength $columns] == 2 && [llength $rows] == 2 && [lindex $columns 0] == [$die xMin] \
+    && [lindex $rows 1] - [lindex $rows 0] == $height && abs($channel - $macro_channel) < 0.001}]
+  if {!$block_ok} { set ok 0 }
+  append text [format ", columns at %s um, rows at %s um, channel %.3f um" \
+    [lmap x $columns {um $x}] [lmap y $rows {um $y}] $channel]
+}
+verdict macros $ok $text
+
+# Keep-outs: no cell in the channel or within the row halo of a macro, and a blockage over the channel
+set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
+set intruders {}
+foreach inst $cells {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x && [$box xMin] < [$keep xMax] + $halo_x
+        && [$box yMax] > [$keep yMin] - $halo_y && [$box yMin] < [$keep yMax] + $halo_y} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+set covered 0
+if {[llength $columns] == 2} {
+  set channel_left [expr {[lindex $columns 0] + $width}]
+  set channel_right [lindex $columns 1]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $channel_left && [$box xMax] >= $channel_right
+        && [$box yMin] <= [lindex $rows 0] && [$box yMax] >= [lindex $rows 1] + $height} {
+      set covered 1
+    }
+  }
+}
+verdict keep-outs [expr {![llength $intruders] && $covered}] \
+  "[llength $intruders] cells within the halo ([dict get $settings MACRO_ROWS_HALO_X] x [dict get $settings MACRO_ROWS_HALO_Y] um)[expr {[llength $intruders] ? ", such as [lindex $intruders 0]" : ""}], channel blockage [expr {$covered ? "present" : "missing"}]"
+
+# Pins: every signal pin on the east edge, supply pins on the top layer
+set pins 0
+set misplaced {}
+foreach term [$block getBTerms] {
+  set supply [expr {[$term getSigType] in {POWER GROUND}}]
+  if {!$supply} { incr pins }
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$supply ? $layer ne $top_layer : [$box xMax] != [$die xMax]} {
+        lappend misplaced [$term getName]
+      }
+    }
+  }
+}
+set misplaced [lsort -unique $misplaced]
+verdict pins [expr {$pins > 0 && ![llength $misplaced]}] \
+  "$pins signal pins, [llength $misplaced] off the east edge or supply pins off $top_layer[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}]"
+
+# Routing layers: M1 to M6 in the settings and in the database
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set ok [expr {[dict get $settings MAX_ROUTING_LAYER] eq $top_layer
+  && [[$tech findLayer [dict get $settings MIN_ROUTING_LAYER]] getRoutingLevel] >= 1}]
+set above {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [$box getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend above [$net getName] }
+    }
+  }
+}
+set above [lsort -unique $above]
+if {[llength $above]} { set ok 0 }
+verdict layers $ok "settings [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], [llength $above] supply nets with shapes above $top_layer"
+
+# Scan: every flop a scan flop, and chains of at most 300 flops
+set scan {}
+set plain {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { lappend scan $inst } elseif {[string match DFF* $master]} { lappend plain $inst }
+}
+set shift_loads [dict create]
+foreach inst $scan {
+  set net [[$inst findITerm SI] getNet]
+  if {$net ne "NULL"} { dict lappend shift_loads [$net getName] $inst }
+}
+set heads {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  lappend heads [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+}
+set stitched [llength [lmap net $heads { if {$net eq "NULL" || ![dict exists $shift_loads [$net getName]]} continue; set net }]]
+if {!$stitched} {
+  set longest [expr {int(ceil([llength $scan] / double($chain_count)))}]
+  verdict scan [expr {![llength $plain] && [llength $scan] && $longest <= $chain_limit}] \
+    "[llength $scan] scan flops, [llength $plain] plain flops; chains not stitched yet, $chain_count balanced chains would hold $longest"
+} else {
+  set lengths {}
+  set reached 0
+  foreach net $heads {
+    set length 0
+    while {$net ne "NULL" && [dict exists $shift_loads [$net getName]] && $length <= [llength $scan]} {
+      set inst [lindex [dict get $shift_loads [$net getName]] 0]
+      incr length
+      set net [[$inst findITerm QN] getNet]
+    }
+    lappend lengths $length
+    incr reached $length
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  verdict scan [expr {![llength $plain] && $reached == [llength $scan] && $longest <= $chain_limit}] \
+    "[llength $scan] scan flops, [llength $plain] plain flops, $reached on $chain_count chains, longest $longest"
+}
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
