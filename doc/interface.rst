@@ -192,6 +192,11 @@ after reset. Setup returns one credit (``ro_credit`` high for one cycle) for
 each row of its input buffer that it frees, and its whole buffer depth once
 after each reset.
 
+Setup must free rows without waiting for rows that it has not yet received.
+A setup that holds a workgroup's rows until its last row arrives deadlocks
+the link whenever its buffer is smaller than the workgroup, because the
+packer then has no credit for the rest of the workgroup.
+
 ``ro_credit_ready`` is low from the assertion of ``rst_n`` until the first
 edge at which the credit counter counts, and high after that. Setup must not
 send a credit, its initial ones included, before it samples

@@ -102,9 +102,9 @@ Sizes
 =================  ========  ==========  ======  =======================
 Level              Cells     Flip-flops  Macros  Area (um2)
 =================  ========  ==========  ======  =======================
-``mop_part``       24,000    12,300      4       21,500 outline, 52%
-spine              16,000    2,500       8       26,700 region, 50%
-total              112,000   51,700      24      about 112,700 core
+``mop_part``       24,000    12,300      4       24,030 outline, 52%
+spine              16,000    2,500       8       27,730 region, 50%
+total              112,000   51,700      24      about 123,850 core
 =================  ========  ==========  ======  =======================
 
 The estimates count placed cells, so clock-tree, repeater and hold cells are
@@ -121,16 +121,25 @@ brings the partition nearest its estimate.
 Floorplan
 ---------
 
-The core is 322 x 350 um. The partitions are 125 x 172 um each, in two pairs
-beside a spine 72 um wide, with a 6 um channel between the members of a pair
-(125 + 72 + 125 = 322 um across, 172 + 6 + 172 = 350 um up). The spine's
-region is the core less the four partition outlines, 112,700 - 86,000 =
-26,700 um2, channels included. ``u_part0`` (south-west) and ``u_part1``
+The core is 342 x 362 um. The partitions are 135 x 178 um each, in two pairs
+beside a spine 72 um wide, with a 6.1 um channel between the members of a
+pair (135 + 72 + 135 = 342 um across, 178 + 6.1 + 178 = 362.1 um up). The
+channel makes the north partition's offset 184.14 um, 31 pitches of the
+partition's 5.94 um M6 straps, so both pairs line up with the top's straps.
+The spine's region is the core less the four partition outlines,
+123,850 - 96,120 = 27,730 um2, channels included.
+
+The first plan had 125 x 172 um partitions. The first placement filled 57.5%
+of that outline, because the 12,272 scan flip-flops (4,478 um2) and the four
+macros (5,618 um2) alone take 47%, so the outline grew to 24,030 um2, which
+holds the same placement at about 51% and leaves room for the clock tree. The
+run records are ``part-place-first.rst`` and ``part-outline.rst``. ``u_part0`` (south-west) and ``u_part1``
 (north-west) are placed R0, and ``u_part2`` (south-east) and ``u_part3``
 (north-east) are placed MY, so every partition's pin edge faces the spine.
 
 The ring's eight macros stand in the middle of the spine as two columns of
-four (2 x 16.72 = 33.4 um wide, 4 x 84 = 336 um tall). The west column holds
+four (2 x 16.72 = 33.4 um wide, 4 x 84 = 336 um tall, within the 362 um
+height). The west column holds
 bits 255:0 with its pins facing west, the east column bits 511:256 with its
 pins facing east. In each column the even and odd macros of one 128-bit slice
 sit together, the lower slice in the south half and the upper slice in the
@@ -148,13 +157,13 @@ The four staging macros form a 2 x 2 block against the partition's outer
 (2 x 16.72 + 8 = 41.4 um wide, 2 x 84 = 168 um tall). The partial rows fill
 the middle, and the input pipeline and the drain registers lie along the pin
 edge. The macros take 4 x 1,404 = 5,618 um2, so 52% of the outline leaves
-21,500 x 0.52 - 5,618 = 5,562 um2 for cells.
+24,030 x 0.52 - 5,618 = 6,878 um2 for cells.
 
 The partition has 1,199 pins, all on its east edge: 598 inputs (``lw_*`` 534,
 ``dr_grant`` and ``dr_vbase`` 11, ``bist_start``, ``clk``, ``rst_n``,
 ``test_mode``, ``scan_en`` and 48 scan inputs) and 601 outputs (``dr_*`` 514,
-BIST 38, ``err`` and 48 scan outputs). On M4 alone (48 nm pitch) the 172 um
-edge has about 3,580 horizontal tracks, so the pins take about a third of
+BIST 38, ``err`` and 48 scan outputs). On M4 alone (48 nm pitch) the 178 um
+edge has about 3,700 horizontal tracks, so the pins take about a third of
 them.
 
 Pins
