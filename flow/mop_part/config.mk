@@ -19,7 +19,7 @@ export SDC_FILE            = constraints/mop_part/layout.sdc
 
 # Floorplan
 export DIE_AREA          = 0 0 135 178
-export CORE_AREA         = 0 0.27 135 177.93
+export CORE_AREA         = 0 0.27 134.46 177.66
 export FOOTPRINT_TCL     = flow/mop_part/pins.tcl
 export POST_FLOORPLAN_TCL = flow/mop_part/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
@@ -29,7 +29,7 @@ export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = flow/mop_part/macros.tcl
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 4
-export MACRO_ROWS_HALO_Y   = 4
+export MACRO_ROWS_HALO_Y   = 10
 
 # Power grid
 export PDN_TCL = flow/mop_part/pdn.tcl
