@@ -12,3 +12,26 @@ include tools/tools.mk
 .PHONY: help
 help:
 	@echo "targets: bench test-bist test-probe model flow-part flow-top signoff ci"
+
+# Sign-off checks that need only the sources; mutants join once the
+# testbench passes.
+SIGNOFF_QUICK ?= lock,design,bench
+
+.PHONY: signoff-quick
+signoff-quick:
+	signoff run signoff/mop_top.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff/quick
+
+# Continuous integration: every step runs, and the summary line counts them.
+CI_STEPS := signoff-quick ci-part early-top
+
+.PHONY: ci
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; fi; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0

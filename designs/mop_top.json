@@ -1,21 +1,105 @@
 {
   "top": "mop_top",
-  "files": ["rtl/mop_pkg.sv"],
+  "files": [
+    "rtl/mop_pkg.sv",
+    "rtl/mop_alloc.sv",
+    "rtl/mop_apb.sv",
+    "rtl/mop_assembler.sv",
+    "rtl/mop_bist.sv",
+    "rtl/mop_bist_seq.sv",
+    "rtl/mop_clock_gate.sv",
+    "rtl/mop_clock_mux.sv",
+    "rtl/mop_drain.sv",
+    "rtl/mop_input.sv",
+    "rtl/mop_pack.sv",
+    "rtl/mop_part.sv",
+    "rtl/mop_part_input.sv",
+    "rtl/mop_prefix.sv",
+    "rtl/mop_rebase.sv",
+    "rtl/mop_regs.sv",
+    "rtl/mop_reset.sv",
+    "rtl/mop_ring.sv",
+    "rtl/mop_ring_read.sv",
+    "rtl/mop_ring_write.sv",
+    "rtl/mop_rotate.sv",
+    "rtl/mop_sram.sv",
+    "rtl/mop_staging.sv",
+    "rtl/mop_sync.sv",
+    "rtl/mop_top.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {"top": "mop_tb", "files": ["tb/mop_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "timescale": "1ns/1ps", "plusargs": ["+test=workload"]},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mop_tb",
+    "files": [
+      "tb/mop_model.sv",
+      "tb/mop_stimulus.sv",
+      "tb/mop_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=limits",
+      "+test=ring_full",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=apb"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/mop_model.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128",
+    "mop_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mop_top/config.mk", "sdc": ["constraints/mop_top/func.sdc"]},
-  "goal": {"figure": "bench_retire_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mop_top/config.mk",
+    "sdc": [
+      "constraints/mop_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_retire_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
