@@ -136,12 +136,11 @@ module mop_regs
     end
   end
 
-  // Response, held with the acknowledge
+  // Response, held with the acknowledge. It has no reset: a core reset can
+  // fall after the acknowledge has left for the APB side, which then still
+  // reads the response of the access that was done.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_data <= '0;
-      response_error <= 1'b0;
-    end else if (pending) begin
+    if (pending && rst_n) begin
       response_data <= write ? 32'd0 : read_value;
       response_error <= ~mapped;
     end
