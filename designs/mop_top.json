@@ -78,7 +78,8 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=bist",
-      "+test=apb"
+      "+test=apb",
+      "+test=random +seed=3 +malformed"
     ]
   },
   "spec": "doc/interface.rst",
