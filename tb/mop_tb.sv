@@ -720,8 +720,9 @@ module mop_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
 
-    // An access completes within 8 pclk cycles of its access phase while the core runs
-    if (!in_core_reset && !awaiting_ready && started > core_running_since + 5.0 * clk_period
+    // An access completes within 8 pclk cycles of its access phase while the
+    // core runs on clk (in test mode it runs on the slower scan_clk)
+    if (!in_core_reset && !awaiting_ready && !test_mode && started > core_running_since + 5.0 * clk_period
         && core_resets == resets_at_start && waits > 8)
       fail($sformatf("APB access at %h took %0d pclk cycles in its access phase", address, waits));
   endtask
@@ -1763,10 +1764,71 @@ module mop_tb;
     model.error = '0;
     apb_expect(ERROR, 32'h0, 32'hFFFF_FFFF, "ERROR after clearing all");
 
+    step("Every ERROR bit set, then cleared one bit at a time");
+    for (int s = 0; s < 4; s++) begin
+      beat_q beats;
+      append(beats, vertex_stream(0, 250, 16));
+      append(beats, vertex_stream(1, 12, 16));
+      append(beats, vertex_stream(15, 4, 16));
+      dispatch(with_eow(beats));
+    end
+    // credits a few at a time, so the count never nears 1023
+    while (beats_pending() > 0 || model.expected.size() > 0) begin
+      if (packer_credits < 4 && direct_credits == 0)
+        direct_credits = 8;
+      @(posedge clk);
+    end
+    wait_idle();
+    apb_expect(ERROR, 32'h0000_0FFF, 32'hFFFF_FFFF, "ERROR with every slot's bits set");
+    for (int b = 0; b < 12; b++) begin
+      apb_write(ERROR, 32'(1) << b);
+      model.error &= ~(12'(1) << b);
+      apb_expect(ERROR, {19'h0, credit_overflow, model.error}, 32'hFFFF_FFFF,
+                 $sformatf("ERROR after clearing bit %0d alone", b));
+    end
+
     // the rows so far were paid for by hand, so setup owes nothing for them
     setup_held = 0;
     free_pct = 100;
     credit_hold = 1'b0;
+    wait_idle();
+
+    // The clock roots are switched only with both domains in reset, and the
+    // core's release is not timed against clk while scan_clk drives it.
+    step("Register reads in test mode, with scan_clk on both clock roots");
+    @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_resets++;
+    core_reset_asserted();
+    check_reset_outputs();
+    #(2.0 * PCLK_PERIOD);
+    test_mode = 1'b1;
+    #(8.0 * PCLK_PERIOD);
+    awaiting_ready = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (12) @(posedge scan_clk);
+    if (lw_ready !== 4'hF)
+      fail($sformatf("lw_ready %b after reset in test mode", lw_ready));
+    apb_expect(ID, DESIGN_ID, 32'hFFFF_FFFF, "ID in test mode");
+    apb_expect(STATUS, 32'h0000_0030, STATUS_FIELDS, "STATUS in test mode");
+    @(posedge clk);
+    #(0.3 * clk_period);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_resets++;
+    core_reset_asserted();
+    check_reset_outputs();
+    #(2.0 * PCLK_PERIOD);
+    test_mode = 1'b0;
+    #(8.0 * clk_period + 4.0 * PCLK_PERIOD);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    since_release = 0;
+    wait_core_ready();
+    repeat (2) @(posedge pclk);
     final_checks();
   endtask
 
