@@ -15,7 +15,7 @@ help:
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
-SIGNOFF_QUICK ?= lock,design,bench
+SIGNOFF_QUICK ?= lock,design,bench,mutants
 
 .PHONY: signoff-quick
 signoff-quick:

@@ -12,6 +12,7 @@
     "rtl/mop_drain.sv",
     "rtl/mop_input.sv",
     "rtl/mop_pack.sv",
+    "rtl/mop_pair_select.sv",
     "rtl/mop_part.sv",
     "rtl/mop_part_input.sv",
     "rtl/mop_prefix.sv",

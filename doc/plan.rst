@@ -115,8 +115,22 @@ input, prefix, pack, rotate, write data, capture and drain output.
 The rebase width (``REBASE_WIDTH`` in ``mop_pkg``) is the one parameter that
 moves the partition's size: 16 primitives a cycle needs 48 adders of 10 bits
 and 48 comparators, 8 needs half of them and a second cycle for each
-primitive row. It is chosen after the first synthesis as the width that
-brings the partition nearest its estimate.
+primitive row. It was chosen after the first synthesis as the width that
+brings the partition nearest its estimate: 16, which gave 28,808 cells
+against 29,114 at a width of 8 (run record ``part-rebase-width.rst``). Width 8
+would also need a 512-bit holding register at the ring write in the spine.
+
+==================  ===========  ==========================================
+Level               Synthesized  Run
+==================  ===========  ==========================================
+``mop_part``        28,808       ``part-rebase-width``, 12,272 flip-flops
+spine               12,521       ``top-grt-first``, 3,396 flip-flops
+total               127,753      4 partitions and the spine, before layout
+==================  ===========  ==========================================
+
+The partition is 20% over its estimate and the spine 22% under, so the
+synthesized total is 14% over 112,000. Placement adds repeaters and taps
+(32,687 placed cells in the partition, run ``part-outline``).
 
 Floorplan
 ---------

@@ -72,8 +72,27 @@ module mop_ring_write
     logic [SIDE_BITS-1:0] south;
     logic [SIDE_BITS-1:0] north;
 
-    assign south = side_slot[side][1] ? dr_data[2][LOW +: SIDE_BITS] : dr_data[0][LOW +: SIDE_BITS];
-    assign north = side_slot[side][1] ? dr_data[3][LOW +: SIDE_BITS] : dr_data[1][LOW +: SIDE_BITS];
+    // Synthesis would otherwise fold both selects into one gate a bit, which
+    // joins a south and a north partition and sends every bit across the
+    // spine's mid-height twice.
+    mop_pair_select #(
+      .WIDTH (SIDE_BITS)
+    ) u_south (
+      .select   (side_slot[side][1]),
+      .first    (dr_data[0][LOW +: SIDE_BITS]),
+      .second   (dr_data[2][LOW +: SIDE_BITS]),
+      .selected (south)
+    );
+
+    mop_pair_select #(
+      .WIDTH (SIDE_BITS)
+    ) u_north (
+      .select   (side_slot[side][1]),
+      .first    (dr_data[1][LOW +: SIDE_BITS]),
+      .second   (dr_data[3][LOW +: SIDE_BITS]),
+      .selected (north)
+    );
+
     assign drain_row[LOW +: SIDE_BITS] = side_slot[side][0] ? north : south;
   end
 
