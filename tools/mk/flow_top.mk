@@ -1,0 +1,88 @@
+# Top level mop_top: synthesis, layout through global route, early sign-off
+# and the floorplan check. Layout runs on laypnr inside the ORFS make flow.
+
+TOP_BUILD := build/top
+TOP_CONFIG := flow/mop_top/config.mk
+TOP_CORES ?= 6
+TOP_CPUS ?= 9-14
+TOP_PIN := taskset -c $(TOP_CPUS)
+TOP_PART_VIEWS ?= build/part/views
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/mop_top/base
+TOP_REPORTS := $(TOP_ORFS)/reports/asap7/mop_top/base
+TOP_LOGS := $(TOP_ORFS)/logs/asap7/mop_top/base
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+
+# Spine RTL: every source but the partition's own units, which the
+# partition's Liberty view stands for
+TOP_RTL ?= rtl/mop_pkg.sv $(filter-out rtl/mop_pkg.sv rtl/mop_part.sv $(PART_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+PART_ONLY_RTL ?= rtl/mop_part_input.sv rtl/mop_prefix.sv rtl/mop_pack.sv rtl/mop_rotate.sv \
+  rtl/mop_assembler.sv rtl/mop_staging.sv rtl/mop_drain.sv rtl/mop_rebase.sv
+
+TOP_VT := LVT RVT SLVT
+TOP_SLOW_LIBS := $(foreach vt,$(TOP_VT),$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(ASAP7)/lib/NLDM/fakeram_256x128.lib $(TOP_PART_VIEWS)/mop_part_slow.lib
+TOP_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef $(TOP_PART_VIEWS)/mop_part.lef
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+
+.PHONY: synth-top flow-top early-top check-top
+
+synth-top: $(TOP_BUILD)/synth/mop_top.v
+
+$(TOP_BUILD)/synth/mop_top.v: $(TOP_RTL) $(wildcard constraints/mop_top/*.sdc) tools/synth.tcl
+	@mkdir -p $(TOP_BUILD)/synth
+	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.txt
+	$(TOP_PIN) $(SYNTH) tools/synth.tcl -top mop_top -files $(TOP_BUILD)/synth/files.txt \
+	  -sdc constraints/mop_top/layout.sdc -libs "$(TOP_SLOW_LIBS)" -lefs "$(TOP_LEFS)" \
+	  -rc $(ASAP7)/setRC.tcl -dont_use "$(TOP_DONT_USE)" -threads $(TOP_CORES) -out $(TOP_BUILD)/synth \
+	  > $(TOP_BUILD)/synth/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth/synth.log; exit 1; }
+
+# Layout through global route. The netlist is made above, so the flow's own
+# synthesis targets are marked as made. A congested first global route stops
+# the flow but still leaves its database, which the reports below read.
+TOP_ORFS_MAKE = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
+  WORK_HOME=$(CURDIR)/$(TOP_ORFS) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) PART_VIEWS=$(CURDIR)/$(TOP_PART_VIEWS) \
+  OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
+  -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
+TOP_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+TOP_STAGE_RUN = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW=flow/mop_top PROJECT=$(CURDIR) \
+  PLATFORM_DIR=$(ASAP7) SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init
+
+flow-top: $(TOP_BUILD)/synth/mop_top.v
+	@mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth/mop_top.v $(TOP_RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/mop_top/layout.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS_MAKE) $(CURDIR)/$(TOP_RESULTS)/5_1_grt.odb; status=$$?; \
+	$(MAKE) --no-print-directory top-reports; exit $$status
+
+# Placed timing by mode, the DEFs, the wires crossing the spine's mid-height
+# and the congestion picture of the first global route
+.PHONY: top-reports
+top-reports:
+	grt=$$(ls $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt-failed.odb 2>/dev/null | head -1); \
+	for stage in 3_place $$(basename $$grt .odb); do \
+	  STAGE=$$stage $(TOP_STAGE_RUN) flow/mop_top/export.tcl > $(TOP_LOGS)/export_$$stage.log 2>&1 \
+	    || { tail -20 $(TOP_LOGS)/export_$$stage.log; exit 1; }; \
+	done; \
+	for mode in func bist; do \
+	  STAGE=3_place MODE=$$mode $(TOP_STAGE_RUN) flow/mop_top/report_modes.tcl > $(TOP_REPORTS)/timing_3_place_$$mode.log 2>&1 \
+	    || { tail -20 $(TOP_REPORTS)/timing_3_place_$$mode.log; exit 1; }; \
+	  grep -A3 "^mode" $(TOP_REPORTS)/timing_3_place_$$mode.log; \
+	done; \
+	STAGE=$$(basename $$grt .odb) $(TOP_STAGE_RUN) flow/mop_top/spine_crossings.tcl 2>&1 \
+	  | grep -v 'generated-by\|^read' | tee $(TOP_REPORTS)/spine_crossings.txt; \
+	STAGE=$$(basename $$grt .odb) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) LEFS="$(TOP_LEFS)" \
+	  QT_QPA_PLATFORM=offscreen timeout 300 $(TOP_PIN) openroad -gui -no_init flow/mop_top/congestion_picture.tcl \
+	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+early-top:
+	$(TOP_PIN) signoff run signoff/mop_top.toml -j $(TOP_CORES) --out $(TOP_BUILD)/signoff-early \
+	  --early $(or $(wildcard $(TOP_RESULTS)/3_place.def),$(TOP_BUILD)/synth/mop_top.v)
+
+check-top:
+	CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=$(TOP_CONFIG) \
+	  $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init scripts/check_floorplan_top.tcl 2>&1 \
+	  | grep -v 'generated-by\|^\[INFO\|^read' | tee $(TOP_BUILD)/check_floorplan.log; exit $${PIPESTATUS[0]}
