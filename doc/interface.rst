@@ -400,6 +400,13 @@ There are 204 chains of at most 300 flip-flops: 48 in each partition
 are built per clock domain. Scan is inserted after synthesis, so the RTL
 ties ``scan_out`` low.
 
+==========================================  ==============  ===================
+Ports                                       Modes           Outside, each way
+==========================================  ==============  ===================
+``scan_in``, ``scan_out``                   func, bist      283 ps of ``clk``
+``scan_*``, ``lw_*``, ``ro_*``, ``apb_*``   shift           4 ns of ``scan_clk``
+==========================================  ==============  ===================
+
 Partition ``mop_part``
 ----------------------
 

@@ -103,8 +103,8 @@ Sizes
 Level              Cells     Flip-flops  Macros  Area (um2)
 =================  ========  ==========  ======  =======================
 ``mop_part``       24,000    12,300      4       24,030 outline, 52%
-spine              16,000    2,500       8       27,730 region, 50%
-total              112,000   51,700      24      about 123,850 core
+spine              16,000    2,500       8       27,790 region, 50%
+total              112,000   51,700      24      about 123,910 core
 =================  ========  ==========  ======  =======================
 
 The estimates count placed cells, so clock-tree, repeater and hold cells are
@@ -135,13 +135,14 @@ synthesized total is 14% over 112,000. Placement adds repeaters and taps
 Floorplan
 ---------
 
-The core is 342 x 362 um. The partitions are 135 x 178 um each, in two pairs
-beside a spine 72 um wide, with a 6.1 um channel between the members of a
-pair (135 + 72 + 135 = 342 um across, 178 + 6.1 + 178 = 362.1 um up). The
-channel makes the north partition's offset 184.14 um, 31 pitches of the
-partition's 5.94 um M6 straps, so both pairs line up with the top's straps.
-The spine's region is the core less the four partition outlines,
-123,850 - 96,120 = 27,730 um2, channels included.
+The core is 342 x 362.3 um. The partitions are 135 x 178 um each, in two
+pairs beside a spine 72 um wide, with a 6.3 um channel between the members
+of a pair (135 + 72 + 135 = 342 um across, 178 + 6.3 + 178 = 362.3 um up).
+The channel makes the north partition's offset 184.32 um, 32 pitches of the
+partition's 5.76 um M6 straps, so both pairs line up with the top's straps.
+The strap pitch is also a whole number of M4 tracks, which keeps the north
+pair's pins on the track grid. The spine's region is the core less the four
+partition outlines, 123,910 - 96,120 = 27,790 um2, channels included.
 
 The first plan had 125 x 172 um partitions. The first placement filled 57.5%
 of that outline, because the 12,272 scan flip-flops (4,478 um2) and the four
@@ -152,7 +153,7 @@ run records are ``part-place-first.rst`` and ``part-outline.rst``. ``u_part0`` (
 (north-east) are placed MY, so every partition's pin edge faces the spine.
 
 The ring's eight macros stand in the middle of the spine as two columns of
-four (2 x 16.72 = 33.4 um wide, 4 x 84 = 336 um tall, within the 362 um
+four (2 x 16.72 = 33.4 um wide, 4 x 84 = 336 um tall, within the 362.3 um
 height). The west column holds
 bits 255:0 with its pins facing west, the east column bits 511:256 with its
 pins facing east. In each column the even and odd macros of one 128-bit slice

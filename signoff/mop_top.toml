@@ -33,3 +33,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Scan chain ports in the at-speed modes: the top's wire from the edge to a
+# partition's scan pins takes 283 ps (30% of the period), and the partition
+# keeps its own 450 ps beyond it.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.283]
+output_ns = [0.0, 0.283]
+
+# In shift every clocked port is timed against scan_clk at 10 ns, with 4 ns
+# outside each way, as for APB.
+[[timing.port]]
+name = ["scan_*", "lw_*", "ro_*", "apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

@@ -1,0 +1,63 @@
+# mop_top layout settings, by stage
+
+export DESIGN_NAME = mop_top
+export DESIGN_NICKNAME = mop_top
+export PLATFORM = asap7
+
+TOP_FLOW := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT := $(abspath $(TOP_FLOW)/../..)
+TOP_BUILD ?= $(PROJECT)/build/top
+PART_VIEWS ?= $(PROJECT)/build/part/views
+
+# Synthesis
+# The netlist comes from the project's own synthesis step; the flow starts at 1_synth.
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/mop_top.v
+export SDC_FILE = $(PROJECT)/constraints/mop_top/layout.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Macros and corners
+RAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PART_VIEWS)/mop_part.lef
+export ADDITIONAL_LIBS = $(RAM_LIB) $(PART_VIEWS)/mop_part_slow.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIB) $(PART_VIEWS)/mop_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIB) $(PART_VIEWS)/mop_part_fast.lib
+
+# Floorplan: outline, pins and macros follow the partition's abstract
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_swap.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/regions.tcl
+export FASTROUTE_TCL = $(TOP_FLOW)/routing.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+# The lanes are 19 um wide, so macros get no placement halo beyond the rows' own
+export MACRO_PLACE_HALO = 0 0
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+# Over 1,000 pins share the spine's 72 um of south edge, so pins take M7 as well as M5.
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5 M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Wire values, every stage
+export SET_RC_TCL = $(TOP_FLOW)/rc.tcl
+
+# Placement
+export PLACE_DENSITY = 0.45
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets count from the tree's mean arrival, so the constraints are read
+# again once the tree is built and timing is repaired after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export MOP_TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routing.tcl
+export SKIP_REPORT_METRICS = 1

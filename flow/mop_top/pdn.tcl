@@ -1,0 +1,64 @@
+# Supply grid: standard-cell rails and M5 straps in the spine, M8 and M9 over
+# the whole core. M8 lies over the partitions' own M6 straps.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Partition straps on M6, by query: pitch, and the centre of a VDD and a VSS strap
+set database [ord::get_db]
+set dbu [[$database getTech] getDbUnitsPerMicron]
+set partition [$database findMaster mop_part]
+foreach net {VDD VSS} {
+  set centres($net) {}
+  foreach mterm [$partition getMTerms] {
+    if {[$mterm getName] ne $net} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "M6"} continue
+        lappend centres($net) [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+  set centres($net) [lsort -integer -unique $centres($net)]
+  if {[llength $centres($net)] < 2} { error "pdn.tcl: mop_part has too few $net straps on M6" }
+}
+set strap_pitch [expr {[lindex $centres(VDD) 1] - [lindex $centres(VDD) 0]}]
+set vdd_centre [lindex $centres(VDD) 0]
+set vss_centre [lindex $centres(VSS) 0]
+while {$vss_centre < $vdd_centre + $strap_pitch / 2} { incr vss_centre $strap_pitch }
+
+# M8 takes every other partition strap pair: VDD over a VDD strap, VSS over
+# the VSS strap of the next pair, so the stacked vias land on their own net.
+set m8_width 1.6
+set m8_pitch [expr {2.0 * $strap_pitch / $dbu}]
+set vdd_offset [expr {$vdd_centre / double($dbu) - $m8_width / 2}]
+while {$vdd_offset < 0} { set vdd_offset [expr {$vdd_offset + $m8_pitch}] }
+set vss_offset [expr {$vss_centre / double($dbu) - $m8_width / 2}]
+
+# Core grid
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -nets VDD -width $m8_width -pitch $m8_pitch -offset $vdd_offset
+add_pdn_stripe -grid top -layer M8 -nets VSS -width $m8_width -pitch $m8_pitch -offset $vss_offset
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.0 -pitch 20.0 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# Vias above M5 need a wider cut pitch than pdngen's default to keep the
+# deck's via spacing.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Ring macros: M4 pins joined by M5 straps across each column
+define_pdn_grid -name ring -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_connect -grid ring -layers {M4 M5}
+add_pdn_connect -grid ring -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Partitions: M8 straps down to their M6 pins
+define_pdn_grid -name partition -macro -cells mop_part -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid partition -layers {M6 M8} -cut_pitch {0.078 0.078}
