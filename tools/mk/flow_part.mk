@@ -52,6 +52,11 @@ PART_FLOOR_STEPS := do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tap
   do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 PART_GPL_STEPS   := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 PART_DPL_STEPS   := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+PART_CTS_STEPS   := do-4_1_cts do-4_cts
+PART_GRT_STEPS   := do-5_1_grt
+PART_DRT_STEPS   := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+PART_FINAL_STEPS := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+PART_TO_DPL       = $(PART_SYNTH_STEPS) $(PART_FLOOR_STEPS) $(PART_GPL_STEPS) $(PART_DPL_STEPS)
 PART_FROM ?= yosys-canonicalize
 part_steps = $(shell echo "$(1) " | sed 's/.*\(do-$(PART_FROM) \)/\1/')
 
@@ -63,12 +68,38 @@ flow-part-gpl: $(PART_NETLIST)
 	$(PART_ORFS) $(call part_steps,$(PART_SYNTH_STEPS) $(PART_FLOOR_STEPS) $(PART_GPL_STEPS))
 
 flow-part: $(PART_NETLIST)
-	$(PART_ORFS) $(call part_steps,$(PART_SYNTH_STEPS) $(PART_FLOOR_STEPS) $(PART_GPL_STEPS) $(PART_DPL_STEPS))
+	$(PART_ORFS) $(call part_steps,$(PART_TO_DPL))
+
+# Clock tree, global route, detailed route and the final stage with the GDS
+.PHONY: flow-part-cts flow-part-grt flow-part-route flow-part-final
+flow-part-cts: $(PART_NETLIST)
+	$(PART_ORFS) $(call part_steps,$(PART_TO_DPL) $(PART_CTS_STEPS))
+
+flow-part-grt: $(PART_NETLIST)
+	$(PART_ORFS) $(call part_steps,$(PART_TO_DPL) $(PART_CTS_STEPS) $(PART_GRT_STEPS))
+
+flow-part-route: $(PART_NETLIST)
+	$(PART_ORFS) $(call part_steps,$(PART_TO_DPL) $(PART_CTS_STEPS) $(PART_GRT_STEPS) $(PART_DRT_STEPS))
+
+flow-part-final: $(PART_NETLIST)
+	$(PART_ORFS) $(call part_steps,$(PART_TO_DPL) $(PART_CTS_STEPS) $(PART_GRT_STEPS) $(PART_DRT_STEPS) $(PART_FINAL_STEPS))
+
+# The routed partition where the sign-off configuration reads it
+PART_FINAL := $(PART_OUT)/final
+.PHONY: final-part
+final-part:
+	@mkdir -p $(PART_FINAL)
+	cp $(PART_RESULTS)/6_final.def $(PART_FINAL)/mop_part.def
+	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/mop_part.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/mop_part.v
+	cp $(PART_RESULTS)/4_scan_chains.tsv $(PART_FINAL)/scan_chains.tsv
 
 # Views for the top: the LEF, and the Liberty of each corner in a session of its own
 PART_VIEWS      := $(PART_OUT)/views
-PART_VIEW_STAGE ?= 3_place
-PART_VIEW_RUN = VIEW_DATABASE=$(PART_RESULTS)/$(PART_VIEW_STAGE).odb PLATFORM_DIR=$(ASAP7_DIR) \
+PART_VIEW_STAGE ?= 6_final
+PART_VIEW_SPEF   = $(if $(filter 6_final,$(PART_VIEW_STAGE)),$(PART_RESULTS)/6_final.spef)
+PART_VIEW_WIRES  = $(if $(PART_VIEW_SPEF),extracted wires,estimated wires)
+PART_VIEW_RUN = VIEW_DATABASE=$(PART_RESULTS)/$(PART_VIEW_STAGE).odb VIEW_SPEF=$(PART_VIEW_SPEF) PLATFORM_DIR=$(ASAP7_DIR) \
   $(PART_RUN) $(PNR) -threads $(PART_THREADS) -no_init -exit flow/mop_part/views.tcl
 
 .PHONY: views-part views-part-lef
@@ -88,7 +119,7 @@ views-part: views-part-lef
 	    VIEW_OUT=$(PART_VIEWS)/mop_part_$$name.lib $(PART_VIEW_RUN) > $(PART_VIEWS)/$$name.log 2>&1 \
 	    || { tail -20 $(PART_VIEWS)/$$name.log; exit 1; }; \
 	  sed -i "/^mop_part_$$name.lib /d" $(PART_VIEWS)/README.txt; \
-	  echo "mop_part_$$name.lib  timing model at the $$name corner from $(PART_VIEW_STAGE), estimated wires, typical-only SRAM derated" >> $(PART_VIEWS)/README.txt; \
+	  echo "mop_part_$$name.lib  timing model at the $$name corner from $(PART_VIEW_STAGE), $(PART_VIEW_WIRES), clock insertion delay included, typical-only SRAM derated" >> $(PART_VIEWS)/README.txt; \
 	done
 
 # Timing of a saved stage at the slow corner in func and bist (PART_TIMING_STAGE, PART_TIMING_CORNER)
@@ -176,3 +207,50 @@ ci-part:
 	for target in eqcheck-part early-part check-part; do \
 	  $(MAKE) --no-print-directory $$target PART_EXPORT_STAGE=3_3_place_gp || { echo "ci-part: $$target failed"; status=1; }; \
 	done; exit $$status
+
+# Own netlist simulations of the routed partition: a shift through every scan
+# chain, and the control outputs after reset in four states. The kit's cell
+# models are copied at run time for all three threshold voltages, with the
+# altos primitives once, and a 20 ps clock-to-output on the flops, because
+# in zero delay a flop behind a deeper clock branch would take its
+# neighbour's new value.
+PART_SIM_OUT  := $(PART_OUT)/sim
+PART_CELLS    := $(PART_SIM_OUT)/asap7_cells.v
+PART_CELL_SRC := $(sort $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+PART_SIM_NET  ?= $(PART_FINAL)/mop_part.v
+PART_SCAN_CHAINS ?= $(PART_FINAL)/scan_chains.tsv
+PART_RESET_ARGS  ?=
+PART_SIM_FILES = $(PART_SIM_NET) tests/models/fakeram_256x128.sv $(PART_CELLS)
+
+$(PART_CELLS): $(PART_CELL_SRC)
+	@mkdir -p $(@D)
+	awk '/^primitive/ { skip = seen[$$2]++ } !skip { print } /^endprimitive/ { skip = 0 }' $(PART_CELL_SRC) \
+	  | sed 's/buf (QN, int_fwire_IQN);/buf #0.02 (QN, int_fwire_IQN);/' > $@.R
+	for vt in L SL; do \
+	  awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $@.R \
+	    | sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $@.$$vt; \
+	done
+	cat $@.R $@.L $@.SL > $@
+
+.PHONY: scan-part reset-part
+scan-part: $(PART_CELLS)
+	$(PART_RUN) $(SIM) --seed 1 --timescale 1ns/1ps -nospecify --top mop_part_scan_tb \
+	  tests/scan/mop_part_scan_tb.sv $(PART_SIM_FILES) +chains=$(PART_SCAN_CHAINS) > $(PART_SIM_OUT)/scan.log 2>&1; \
+	  status=$$?; grep -E "^chain|SCAN (PASS|FAIL)" $(PART_SIM_OUT)/scan.log | tail -20; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(PART_SIM_OUT)/scan.log
+
+reset-part: $(PART_CELLS)
+	$(PART_RUN) $(SIM) --seed 1 --timescale 1ns/1ps -nospecify --top mop_part_reset_tb \
+	  tests/scan/mop_part_reset_tb.sv $(PART_SIM_FILES) $(PART_RESET_ARGS) > $(PART_SIM_OUT)/reset.log 2>&1; \
+	  status=$$?; grep -E "control outputs|RESET (PASS|FAIL)" $(PART_SIM_OUT)/reset.log | tail -8; \
+	  [ $$status -eq 0 ] && grep -q "^RESET PASS" $(PART_SIM_OUT)/reset.log
+
+# Picture of the routed partition for the documents
+PART_PICTURE ?= doc/images/mop_part.png
+.PHONY: picture-part
+picture-part:
+	@mkdir -p $(dir $(PART_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_FINAL)/mop_part.def \
+	  PICTURE_OUT=$(abspath $(PART_PICTURE)) $(PART_RUN) openroad -no_init -exit flow/common/picture.tcl \
+	  > $(PART_OUT)/picture.log 2>&1 || { tail -20 $(PART_OUT)/picture.log; exit 1; }
+	@ls -l $(PART_PICTURE)
