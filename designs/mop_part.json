@@ -50,7 +50,17 @@
     "inc": [],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=limits",
+      "+test=ring_full",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=bist",
+      "+test=apb",
+      "+test=random +seed=3 +malformed"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,3 +2,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,record
 part-synth-first,mop_part,synthesis,3,0,,,,10907,28613,part-synth-first.rst
 part-place-first,mop_part,3_place,85.3,0,37.1,0.099,,12355,33031,part-place-first.rst
 part-outline,mop_part,3_place,46.0,0,37.3,,,12313,32687,part-outline.rst
+top-run1,mop_top,5_1_grt,75.4,0,5.3,18296,,2260,17438,top-grt-first.rst
+top-run2,mop_top,5_1_grt,,,,36422,,2785,23401,top-grt-regions.rst
+top-run3,mop_top,5_1_grt,34.6,0,5.2,35405,,2775,23310,top-grt-regions.rst
+top-run4,mop_top,5_1_grt,4.5,0,6.0,3379,,2730,22749,top-grt-pair-select.rst
+top-run5,mop_top,5_1_grt,54.3,0,5.5,4922,,2705,22261,top-grt-pair-select.rst
+top-run6,mop_top,5_1_grt,-98.6,-633.6,16.5,38930,,3137,24648,top-grt-scan.rst
+top-run7,mop_top,5_1_grt,91.8,0,22.7,40765,,3120,24550,top-grt-scan.rst
+top-run8,mop_top,5_1_grt,82.0,0,22.7,37382,,2913,22053,top-grt-scan.rst
+part-rebase-width,mop_part,synthesis,2,0,,,,10914,28808,part-rebase-width.rst
+top-run9,mop_top,5_1_grt,76.4,0,17.9,3114,,2880,21331,top-grt-pair-select.rst
+part-route-first,mop_part,6_final,74.0,0,8.0,0,2,13059,38682,part-route-first.rst
+part-route-reorder,mop_part,6_final,56.6,0,8.4,0,2,12876,36415,part-route-first.rst

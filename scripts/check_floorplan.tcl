@@ -41,10 +41,11 @@ set die [$block getDieArea]
 proc um {value} { global dbu; expr {$value / double($dbu)} }
 set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
 
-# Cells and macros
+# Cells and macros; filler cells of a routed layout are left out
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
   } else {
@@ -165,45 +166,92 @@ set above [lsort -unique $above]
 if {[llength $above]} { set ok 0 }
 verdict layers $ok "settings [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], [llength $above] supply nets with shapes above $top_layer"
 
-# Scan: every flop a scan flop, and chains of at most 300 flops
+# Scan: every flop a scan flop on exactly one chain of at most 300, each from
+# scan_in[i] to scan_out[i]. Chains are traced through buffers and inverters.
 set scan {}
 set plain {}
 foreach inst $cells {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} { lappend scan $inst } elseif {[string match DFF* $master]} { lappend plain $inst }
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master findMTerm D] eq "NULL"} continue
+  if {[$master findMTerm SI] ne "NULL"} { lappend scan $inst } else { lappend plain $inst }
 }
-set shift_loads [dict create]
-foreach inst $scan {
-  set net [[$inst findITerm SI] getNet]
-  if {$net ne "NULL"} { dict lappend shift_loads [$net getName] $inst }
+proc shift_step {net} {
+  set flops {}
+  set ports {}
+  set inversions 0
+  set seen [dict create]
+  set front [list [list $net 0]]
+  while {[llength $front]} {
+    set front [lassign $front item]
+    lassign $item net inverted
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} { lappend ports [list [$term getName] $inverted] }
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$term getMTerm] getName] eq "SI"} {
+        lappend flops [list $inst $inverted]
+      } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
+        set output [[lindex [lmap t [$inst getITerms] { if {![$t isOutputSignal]} continue; set t }] 0] getNet]
+        if {$output ne "NULL"} { lappend front [list $output [expr {$inverted ^ ($kind eq "INV")}]] }
+      }
+    }
+  }
+  list $flops $ports
 }
-set heads {}
+set on_chain [dict create]
+set lengths {}
+set inverting 0
+set faults {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
-  lappend heads [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
-}
-set stitched [llength [lmap net $heads { if {$net eq "NULL" || ![dict exists $shift_loads [$net getName]]} continue; set net }]]
-if {!$stitched} {
-  set longest [expr {int(ceil([llength $scan] / double($chain_count)))}]
-  verdict scan [expr {![llength $plain] && [llength $scan] && $longest <= $chain_limit}] \
-    "[llength $scan] scan flops, [llength $plain] plain flops; chains not stitched yet, $chain_count balanced chains would hold $longest"
-} else {
-  set lengths {}
-  set reached 0
-  foreach net $heads {
-    set length 0
-    while {$net ne "NULL" && [dict exists $shift_loads [$net getName]] && $length <= [llength $scan]} {
-      set inst [lindex [dict get $shift_loads [$net getName]] 0]
-      incr length
-      set net [[$inst findITerm QN] getNet]
-    }
-    lappend lengths $length
-    incr reached $length
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    lappend faults "scan_in\[$chain\] missing or unconnected"
+    continue
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  verdict scan [expr {![llength $plain] && $reached == [llength $scan] && $longest <= $chain_limit}] \
-    "[llength $scan] scan flops, [llength $plain] plain flops, $reached on $chain_count chains, longest $longest"
+  set net [$port getNet]
+  set length 0
+  set inverted 0
+  while 1 {
+    lassign [shift_step $net] flops ports
+    if {[llength $flops] == 1 && ![llength $ports]} {
+      lassign [lindex $flops 0] inst step
+      if {[dict exists $on_chain [$inst getName]]} {
+        lappend faults "chain $chain reaches [$inst getName] again"
+        break
+      }
+      dict set on_chain [$inst getName] $chain
+      incr length
+      set inverted [expr {$inverted ^ $step ^ 1}]
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        lappend faults "chain $chain stops at [$inst getName]"
+        break
+      }
+    } elseif {![llength $flops] && [llength $ports] == 1} {
+      lassign [lindex $ports 0] name step
+      if {$name ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends on $name" }
+      set inverted [expr {$inverted ^ $step}]
+      break
+    } else {
+      lappend faults "chain $chain forks or stops after $length flops ([llength $flops] scan inputs, [llength $ports] ports)"
+      break
+    }
+  }
+  lappend lengths $length
+  incr inverting $inverted
 }
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+if {$longest > $chain_limit} { lappend faults "a chain of $longest flops" }
+set off_chain [expr {[llength $scan] - [dict size $on_chain]}]
+if {$off_chain} { lappend faults "$off_chain scan flops on no chain" }
+verdict scan [expr {![llength $plain] && [llength $scan] && ![llength $faults]}] \
+  "[llength $scan] scan flops, [llength $plain] plain flops, [dict size $on_chain] on $chain_count chains of $shortest to $longest ($inverting inverting)[expr {[llength $faults] ? ", [llength $faults] faults, such as [lindex $faults 0]" : ""}]"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

@@ -37,3 +37,19 @@ export PDN_TCL = flow/mop_part/pdn.tcl
 # Placement
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = flow/mop_part/placed.tcl
+
+# Clock tree. The tree is built from BUFx12 on M5's resistance, with the
+# staging macros' clock pins held off it and rejoined early (clock.tcl,
+# clocked.tcl). Timing is repaired only after the port budgets follow the
+# tree, so the stock repair inside the tree step is skipped. The 262 clock
+# gates keep most leaf clusters well under 30 sinks.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 60
+export PRE_CTS_TCL            = flow/mop_part/clock.tcl
+export POST_CTS_TCL           = flow/mop_part/clocked.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PART_LAYOUT_SDC        = constraints/mop_part/layout.sdc
+export SRAM_CLOCK_LEAD        = 50
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 10

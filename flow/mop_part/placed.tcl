@@ -1,4 +1,6 @@
-# After global placement: every endpoint timed and both supplies whole
+# After global placement: scan chains, then every endpoint timed and both supplies whole
+
+source flow/common/scan_stitch.tcl
 
 with_output_to_variable setup_report { check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops }
 if {[string trim $setup_report] ne ""} {

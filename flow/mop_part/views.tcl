@@ -20,8 +20,14 @@ read_db $database
 # count into every arc.
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
-# The model carries only the partition's own clock latency
+# The model carries the partition's own clock insertion delay, from the
+# clock pin through the tree, and no source latency.
+set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mop_part_$::env(VIEW_CORNER) $out
