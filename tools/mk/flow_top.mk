@@ -51,12 +51,13 @@ TOP_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_STAGE_RUN = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW=flow/mop_top PROJECT=$(CURDIR) \
   PLATFORM_DIR=$(ASAP7) SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init
 
-# A netlist whose content differs from the last run's starts the layout anew;
-# the flow's own make rule goes by file dates only.
+# A netlist whose content differs from the one the saved stages were made
+# from starts the layout anew; the flow's own make rule goes by file dates.
 flow-top: $(TOP_BUILD)/synth/mop_top.v
 	@mkdir -p $(TOP_RESULTS)
-	if ! cmp -s $(TOP_BUILD)/synth/mop_top.v $(TOP_RESULTS)/1_2_yosys.v; then \
+	if ! cmp -s $(TOP_BUILD)/synth/mop_top.v $(TOP_RESULTS)/stages_netlist.v; then \
 	  rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-6]_*; \
+	  cp $(TOP_BUILD)/synth/mop_top.v $(TOP_RESULTS)/stages_netlist.v; \
 	fi
 	cp $(TOP_BUILD)/synth/mop_top.v $(TOP_RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/constraints/mop_top/layout.sdc" > $(TOP_RESULTS)/1_2_yosys.sdc
