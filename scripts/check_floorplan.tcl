@@ -63,7 +63,8 @@ set utilization [expr {100.0 * $area / $die_area}]
 verdict utilization [expr {$utilization <= $target_utilization}] \
   [format "%.1f%% (%.0f um2 of %.0f um2, target %.1f%%)" $utilization $area $die_area $target_utilization]
 
-# Macros: a 2 x 2 block against the west edge, pins facing east, 8 um channel
+# Macros: a 2 x 2 block against the west edge, pins facing east, 8 um channel,
+# rows two M4 pitches apart
 set ok [expr {[llength $macros] == 4}]
 set text "[llength $macros] macros"
 set columns {}
@@ -87,11 +88,12 @@ set rows [lsort -integer -unique $rows]
 if {[llength $macros]} {
   set width [[[lindex $macros 0] getMaster] getWidth]
   set height [[[lindex $macros 0] getMaster] getHeight]
+  set m4_pitch [[$tech findLayer M4] getPitch]
 }
 if {$ok} {
   set channel [um [expr {[lindex $columns end] - [lindex $columns 0] - $width}]]
   set block_ok [expr {[llength $columns] == 2 && [llength $rows] == 2 && [lindex $columns 0] == [$die xMin] \
-    && [lindex $rows 1] - [lindex $rows 0] == $height && abs($channel - $macro_channel) < 0.001}]
+    && [lindex $rows 1] - [lindex $rows 0] == $height + 2 * $m4_pitch && abs($channel - $macro_channel) < 0.001}]
   if {!$block_ok} { set ok 0 }
   append text [format ", columns at %s um, rows at %s um, channel %.3f um" \
     [lmap x $columns {um $x}] [lmap y $rows {um $y}] $channel]

@@ -9,6 +9,12 @@ set channel 8.0
 # The block sits on the core's south edge, raised to the next M4 track so
 # that the macros' pins stay on the track grid.
 set pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+
+# The north row stands two M4 pitches above the south row. Abutted, the
+# lowest pin of a north macro lies 48 nm above the south macro's M4
+# obstruction, where M4 needs 72 nm to wide metal, so no wire could reach it;
+# one pitch apart, the two obstructions themselves stand 48 nm apart.
+set row_gap [expr {2 * $pitch / double([$block getDbUnitsPerMicron])}]
 set base [expr {int(ceil([[$block getCoreArea] yMin] / double($pitch))) * $pitch / double($dbu)}]
 
 set macros {}
@@ -26,11 +32,11 @@ foreach inst $macros {
   set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
   set x [expr {($slice % 2) * ($width + $channel)}]
-  set y [expr {$base + ($slice / 2) * $height}]
+  set y [expr {$base + ($slice / 2) * ($height + $row_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
 }
 
 # Keep-out over the channel between the columns, which is left to the west
 # column's pin wires
 odb::dbBlockage_create $block [expr {round($width * $dbu)}] [expr {round($base * $dbu)}] \
-  [expr {round(($width + $channel) * $dbu)}] [expr {round(($base + 2 * $height) * $dbu)}]
+  [expr {round(($width + $channel) * $dbu)}] [expr {round(($base + 2 * $height + $row_gap) * $dbu)}]
