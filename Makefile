@@ -21,8 +21,16 @@ SIGNOFF_QUICK ?= lock,design,bench,mutants
 signoff-quick:
 	signoff run signoff/mop_top.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff/quick
 
+# The top in CI: the partition's views from its global placement, then the
+# top's synthesis and its early sign-off on that netlist.
+.PHONY: ci-top
+ci-top:
+	$(MAKE) --no-print-directory views-part PART_VIEW_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory early-top
+
 # Continuous integration: every step runs, and the summary line counts them.
-CI_STEPS := signoff-quick ci-part early-top
+CI_STEPS := signoff-quick ci-part ci-top
 
 .PHONY: ci
 ci:
