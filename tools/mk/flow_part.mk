@@ -110,8 +110,10 @@ views-part-lef:
 	@sed -i '/^mop_part.lef /d' $(PART_VIEWS)/README.txt 2>/dev/null || true
 	@echo "mop_part.lef  abstract (pins, obstructions, M6 supply straps) from $(PART_VIEW_STAGE)" >> $(PART_VIEWS)/README.txt
 
+# The flow writes no constraints file at global placement; the floorplan's serves there.
+PART_VIEW_STAGE_SDC = $(firstword $(wildcard $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc) $(PART_RESULTS)/2_floorplan.sdc)
 views-part: views-part-lef
-	grep -v '^set_driving_cell' $(PART_RESULTS)/$(PART_VIEW_STAGE).sdc > $(PART_VIEWS)/mop_part.sdc
+	grep -v '^set_driving_cell' $(PART_VIEW_STAGE_SDC) > $(PART_VIEWS)/mop_part.sdc
 	for corner in slow:SS typical:TT fast:FF; do \
 	  name=$${corner%%:*}; \
 	  case $$corner in *SS) libs="$(call asap7_libs,SS)";; *TT) libs="$(call asap7_libs,TT)";; *) libs="$(call asap7_libs,FF)";; esac; \
