@@ -15,3 +15,4 @@ top-run9,mop_top,5_1_grt,76.4,0,17.9,3114,,2880,21331,top-grt-pair-select.rst
 part-route-first,mop_part,6_final,74.0,0,8.0,0,2,13059,38682,part-route-first.rst
 part-route-reorder,mop_part,6_final,56.6,0,8.4,0,2,12876,36415,part-route-first.rst
 top-run10,mop_top,5_1_grt,76.4,0,17.9,3114,,3034,,top-grt-committed.rst
+part-signoff-gap,mop_part,6_final,25.0,0,10.6,0,0,12888,37016,part-signoff-gap.rst
