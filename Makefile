@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: bench test-bist test-probe model flow-part flow-top signoff ci"
+	@echo "targets: ci signoff bench test-bist test-probe model flow-part flow-top"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -36,6 +36,42 @@ CI_STEPS := signoff-quick ci-part ci-top
 ci:
 	@pass=0; fail=0; failed=""; \
 	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; fi; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# Every level from a clean checkout to GDS, then the sign-off command and the
+# project's own checks. Each step runs, the summary line counts them, and the
+# failures are the next work.
+SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
+  signoff-top-layout signoff-top flat-top test-bist test-probe bench-random
+
+.PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top
+signoff-part-layout:
+	$(MAKE) --no-print-directory flow-part-final
+	$(MAKE) --no-print-directory final-part views-part picture-part
+
+signoff-part:
+	signoff run signoff/mop_part.toml --out $(BUILD)/signoff/mop_part
+
+signoff-part-own:
+	$(MAKE) --no-print-directory scan-part reset-part
+	$(MAKE) --no-print-directory check-part PART_EXPORT_STAGE=6_final
+
+signoff-top-layout:
+	$(MAKE) --no-print-directory synth-top route-top
+	$(MAKE) --no-print-directory final-top picture-top check-top
+
+signoff-top:
+	signoff run signoff/mop_top.toml --out $(BUILD)/signoff/mop_top
+
+signoff:
+	@pass=0; fail=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); \
 	  else fail=$$((fail + 1)); failed="$$failed $$step"; fi; \

@@ -124,13 +124,14 @@ would also need a 512-bit holding register at the ring write in the spine.
 Level               Synthesized  Run
 ==================  ===========  ==========================================
 ``mop_part``        28,808       ``part-rebase-width``, 12,272 flip-flops
-spine               12,521       ``top-grt-first``, 3,396 flip-flops
-total               127,753      4 partitions and the spine, before layout
+spine               13,313       ``top-grt-committed``, 3,520 flip-flops
+total               128,545      4 partitions and the spine, before layout
 ==================  ===========  ==========================================
 
-The partition is 20% over its estimate and the spine 22% under, so the
-synthesized total is 14% over 112,000. Placement adds repeaters and taps
-(32,687 placed cells in the partition, run ``part-outline``).
+The partition is 20% over its estimate and the spine 17% under, so the
+synthesized total is 15% over 112,000. Layout adds repeaters, taps, the
+clock tree and hold cells (37,016 placed cells in the routed partition, run
+``part-signoff-gap``).
 
 Floorplan
 ---------
