@@ -1,4 +1,4 @@
-# Top level mop_top: synthesis, layout through global route, early sign-off
+# Top level mop_top: synthesis, layout to GDS, flat timing, early sign-off
 # and the floorplan check. Layout runs on laypnr inside the ORFS make flow.
 
 TOP_BUILD := build/top
@@ -43,9 +43,12 @@ $(TOP_BUILD)/synth/mop_top.v: $(TOP_RTL) $(wildcard constraints/mop_top/*.sdc) t
 # Layout through global route. The netlist is made above, so the flow's own
 # synthesis targets are marked as made. A congested first global route stops
 # the flow but still leaves its database, which the reports below read.
+# The layout tool's own settings, sourced by the floorplan step
+TOP_TOOL_TCL := $(CURDIR)/tools/hooks/top_layout.tcl
 TOP_ORFS_MAKE = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP_ORFS) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) PART_VIEWS=$(CURDIR)/$(TOP_PART_VIEWS) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
+  LAYOUT_TOOL_TCL=$(TOP_TOOL_TCL) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TOP_STAGE_RUN = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW=flow/mop_top PROJECT=$(CURDIR) \
@@ -83,6 +86,62 @@ top-reports:
 	STAGE=$$(basename $$grt .odb) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) LEFS="$(TOP_LEFS)" \
 	  QT_QPA_PLATFORM=offscreen timeout 300 $(TOP_PIN) openroad -gui -no_init flow/mop_top/congestion_picture.tcl \
 	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+
+# Clock tree through detailed routing, fill and the final stage, whose GDS
+# holds the partitions' own GDS, then the final files where the sign-off
+# configuration reads them
+TOP_FINAL := $(TOP_BUILD)/final
+.PHONY: route-top final-top
+route-top: flow-top
+	$(TOP_ORFS_MAKE) $(CURDIR)/$(TOP_RESULTS)/6_final.gds
+
+final-top:
+	@mkdir -p $(TOP_FINAL)
+	for kind in def gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/mop_top.$$kind; done
+	cp $(TOP_RESULTS)/4_scan_chains.tsv $(TOP_FINAL)/scan_chains.tsv
+
+# Flat timing of both levels, each mode and corner in a session of its own,
+# on each level's sign-off netlist and parasitics (CORNER is SS or FF)
+TOP_FLAT := $(TOP_BUILD)/flat
+TOP_FLAT_MODES ?= func bist shift capture
+TOP_FLAT_PART ?= build/signoff/mop_part
+TOP_FLAT_TOP ?= build/signoff/mop_top
+TOP_FLAT_PART_NETLIST ?= $(TOP_FLAT_PART)/layout/final.v
+TOP_FLAT_TOP_NETLIST ?= $(TOP_FLAT_TOP)/layout/final.v
+TOP_FLAT_PART_SPEF ?= $(TOP_FLAT_PART)/parasitics/CORNER.spef
+TOP_FLAT_TOP_SPEF ?= $(TOP_FLAT_TOP)/parasitics/CORNER.spef
+top_corner_libs = $(foreach vt,$(TOP_VT),$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(ASAP7)/lib/NLDM/fakeram_256x128.lib
+.PHONY: flat-top
+flat-top:
+	@mkdir -p $(TOP_FLAT)
+	status=0; \
+	for mode in $(TOP_FLAT_MODES); do \
+	  for corner in slow:SS fast:FF; do \
+	    name=$${corner%%:*}; \
+	    case $$corner in *SS) libs="$(call top_corner_libs,SS)";; *) libs="$(call top_corner_libs,FF)";; esac; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC=constraints/mop_top/$$mode.sdc FLAT_LIBS="$$libs" \
+	      FLAT_TOP_NETLIST=$(TOP_FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(TOP_FLAT_PART_NETLIST) \
+	      FLAT_TOP_SPEF=$(subst CORNER,$${corner##*:},$(TOP_FLAT_TOP_SPEF)) \
+	      FLAT_PART_SPEF=$(subst CORNER,$${corner##*:},$(TOP_FLAT_PART_SPEF)) FLAT_OUT=$(TOP_FLAT)/$${mode}_$$name \
+	      $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init scripts/flat_timing.tcl > $(TOP_FLAT)/$${mode}_$$name.log 2>&1 \
+	      || status=1; \
+	    grep "^flat " $(TOP_FLAT)/$${mode}_$$name.log || { echo "flat $$mode $$name FAIL no result"; status=1; }; \
+	  done; \
+	done; exit $$status
+
+# Picture of the top for the documents, from the final DEF unless TOP_PICTURE_DEF names another
+TOP_PICTURE ?= doc/images/mop_top.png
+TOP_PICTURE_DEF ?= $(TOP_FINAL)/mop_top.def
+.PHONY: picture-top
+picture-top:
+	@mkdir -p $(dir $(TOP_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE_OUT=$(abspath $(TOP_PICTURE)) \
+	  timeout 300 $(TOP_PIN) openroad -gui -no_init flow/mop_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	@test -s $(TOP_PICTURE) && ls -l $(TOP_PICTURE)
 
 early-top:
 	$(TOP_PIN) signoff run signoff/mop_top.toml -j $(TOP_CORES) --out $(TOP_BUILD)/signoff-early \
