@@ -16,3 +16,10 @@ part-route-first,mop_part,6_final,74.0,0,8.0,0,2,13059,38682,part-route-first.rs
 part-route-reorder,mop_part,6_final,56.6,0,8.4,0,2,12876,36415,part-route-first.rst
 top-run10,mop_top,5_1_grt,76.4,0,17.9,3114,,3034,,top-grt-committed.rst
 part-signoff-gap,mop_part,6_final,25.0,0,10.6,0,0,12888,37016,part-signoff-gap.rst
+top-run11,mop_top,5_1_grt,,,,5698,,,,top-grt-clock-scan.rst
+top-run12,mop_top,5_1_grt,,,,7428,,,,top-grt-clock-scan.rst
+top-run14,mop_top,5_1_grt,,,,3786,,,,top-grt-clock-scan.rst
+top-run16,mop_top,5_1_grt,,,,3604,,,,top-grt-clock-scan.rst
+top-run21,mop_top,5_1_grt,-0.3,-0.3,13.2,3344,,3947,32688,top-grt-clock-scan.rst
+top-run23,mop_top,5_1_grt,-17.1,-103.4,15.7,2025,,4033,32123,top-grt-clock-scan.rst
+top-run24,mop_top,5_1_grt,-56.4,-17366.5,-5.3,1058,,3917,31161,top-grt-clock-scan.rst

@@ -265,6 +265,80 @@ foreach net {VDD VSS} {
 }
 verdict layers $ok $text
 
+# Scan: every spine flop on one chain from scan_in[i] to scan_out[i], at
+# most 300 a chain, and no chain ending on a synchronizer's first stage
+proc repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs } elseif {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+  }
+  expr {$inputs == 1 && $outputs == 1 && [$master findMTerm CLK] eq "NULL"}
+}
+proc shift_next {net} {
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set front [lassign $front net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach term [$net getBTerms] {
+      if {[string match scan_out* [$term getName]]} { return [list port [$term getName]] }
+    }
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[[$term getMTerm] getName] eq "SI"} { return [list flop $inst] }
+      if {[repeater $inst]} {
+        foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend front [$output getNet] } }
+      }
+    }
+  }
+  return {}
+}
+set scan_flops 0
+foreach inst $cells {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
+}
+set chained [dict create]
+set lengths {}
+set ok 1
+set text ""
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> index] || [$term getNet] eq "NULL"} continue
+  set next [shift_next [$term getNet]]
+  if {[lindex $next 0] ne "flop"} continue
+  set count 0
+  while {[lindex $next 0] eq "flop"} {
+    set flop [lindex $next 1]
+    if {[dict exists $chained [$flop getName]]} {
+      set ok 0
+      append text "chain $index meets [$flop getName] twice; "
+      break
+    }
+    dict set chained [$flop getName] 1
+    incr count
+    set last $flop
+    set next [shift_next [[$flop findITerm QN] getNet]]
+  }
+  if {[lindex $next 0] ne "port" || [lindex $next 1] ne "scan_out\[$index\]"} {
+    set ok 0
+    append text "chain $index does not end on scan_out\[$index\]; "
+  }
+  if {[string match *stage1* [$last getName]]} {
+    set ok 0
+    append text "chain $index ends on the synchronizer stage [$last getName]; "
+  }
+  if {$count > 300} { set ok 0 }
+  lappend lengths $count
+}
+if {![llength $lengths] || [dict size $chained] != $scan_flops} { set ok 0 }
+verdict chains $ok [string trimright "[llength $lengths] spine chains of [join [lsort -integer -unique $lengths] {, }] flops,\
+  [dict size $chained] of $scan_flops scan flops chained; $text" "; "]
+
 if {$failures} {
   puts "check_floorplan_top: $failures checks failed"
   exit 1

@@ -47,17 +47,36 @@ export SET_RC_TCL = $(TOP_FLOW)/rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
+# BUFx12 on M5's resistance, balanced against the partitions' own insertion
+# delay from their Liberty views. The ring macros' clock pins are held off
+# the tree and rejoined early (clock.tcl, sram_clock.tcl); after the tree the
+# APB tree is delayed to the core tree's latency and late clock gates move
+# up the tree (post_cts.tcl).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export SRAM_CLOCK_LEAD = 50
+export GATE_CLOCK_LEAD = 10
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export MOP_TOP_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routing.tcl
+export GRT_HOLD_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
+
+# Final stage: the GDS takes the partitions' own, and M8 and M9 get the
+# extraction rules' resistance for the drop analysis
+PART_GDS ?= $(PROJECT)/build/part/final/mop_part.gds
+export ADDITIONAL_GDS = $(PART_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

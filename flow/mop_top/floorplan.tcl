@@ -77,3 +77,8 @@ puts "mop_top outline: core $::env(CORE_AREA) um, partition strap pitch [expr {$
 
 # The macro step places the north pair by this figure
 odb::dbIntProperty_create [ord::get_db_block] mop_north_pair_y $north_y
+
+# Settings of the layout tool itself, kept in the database for later steps
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+  source $::env(LAYOUT_TOOL_TCL)
+}

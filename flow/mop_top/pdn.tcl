@@ -53,9 +53,12 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Ring macros: M4 pins joined by M5 straps across each column
+# Ring macros: M4 pins joined by one M5 strap pair at the middle of each
+# macro. Every M5 strap meets each M8 strap of its net in a stack of vias
+# whose M6 pad closes about a quarter of the M6 tracks that cross the ring,
+# and M6 is the only layer across it, so the macros keep to one pair.
 define_pdn_grid -name ring -macro -cells fakeram_256x128 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid ring -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 8.2
 add_pdn_connect -grid ring -layers {M4 M5}
 add_pdn_connect -grid ring -layers {M5 M8} -cut_pitch {0.078 0.078}
 

@@ -71,6 +71,23 @@ foreach {column slice} {west 0 east 2} {
     {^u_ring_read\.ro_data\\?\[(\d+)\\?\]} $first [expr {$first + 255}]
 }
 
+# The input register at the south end of the spine, across both lanes and
+# the gap below the ring. It drives all four partitions, so the placer would
+# otherwise draw it to mid-height, and the lane-write bus would climb one lane
+# from the south pins to it and fan out from there.
+set input_region [odb::dbRegion_create $block lane_input]
+$input_region setRegionType INCLUSIVE
+odb::dbBox_create $input_region $spine_west [expr {[$core yMin] + 3 * $dbu}] $spine_east [expr {[$core yMin] + 22 * $dbu}]
+set count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_input\.beat_} [$inst getName]]} continue
+  $input_region addInst $inst
+  incr count
+}
+if {$count < 528} {
+  error "regions.tcl: lane_input holds $count registers, fewer than the 528 data and mask bits"
+}
+
 # Plain channels between the members of each pair: no rows, taps or cells. A
 # cell there would sit up to 135 um from the spine, and its wires would crowd
 # the channel's mouth. Rows that run on into the spine keep their spine part.

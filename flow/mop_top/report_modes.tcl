@@ -20,3 +20,31 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
+
+# Hold cells in the ring macros' input cones, back to their registers
+set block [ord::get_db_block]
+set hold_cells [dict create]
+set seen [dict create]
+set front {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] ne "CLOCK"} { lappend front [$term getNet] }
+  }
+}
+while {[llength $front]} {
+  set front [lassign $front net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} continue
+    set driver [$term getInst]
+    if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+    if {[string match hold* [$driver getName]]} { dict set hold_cells [$driver getName] 1 }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend front [$input getNet] }
+    }
+  }
+}
+set all_hold [llength [lmap inst [$block getInsts] { if {![string match hold* [$inst getName]]} continue; set inst }]]
+puts "hold cells: $all_hold, of which [dict size $hold_cells] in the ring macros' input cones"
