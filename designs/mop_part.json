@@ -39,6 +39,7 @@
       "rtl/mop_apb.sv",
       "rtl/mop_bist_seq.sv",
       "rtl/mop_alloc.sv",
+      "rtl/mop_pair_select.sv",
       "rtl/mop_ring_write.sv",
       "rtl/mop_ring_read.sv",
       "rtl/mop_ring.sv",

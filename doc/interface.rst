@@ -157,8 +157,8 @@ Port                     Dir   Clock         Description
 ``test_mode``            in    static        Test mode: ``scan_clk`` drives
                                              both clock roots
 ``scan_en``              in    ``scan_clk``  Scan shift enable
-``scan_in[203:0]``       in    ``scan_clk``  Scan chain inputs
-``scan_out[203:0]``      out   ``scan_clk``  Scan chain outputs
+``scan_in[205:0]``       in    ``scan_clk``  Scan chain inputs
+``scan_out[205:0]``      out   ``scan_clk``  Scan chain outputs
 =======================  ====  ============  ==================================
 
 Every ``clk`` port is registered directly at the boundary, except that
@@ -395,15 +395,17 @@ Scan and test
 
 With ``test_mode`` high, ``scan_clk`` drives both the core and the APB clock
 roots, and the staging and ring macros are disabled while ``scan_en`` is high.
-There are 204 chains of at most 300 flip-flops: 48 in each partition
-(``scan_in[48s+47:48s]``) and 12 in the spine (``scan_in[203:192]``). Chains
+There are 206 chains of at most 300 flip-flops: 48 in each partition
+(``scan_in[48s+47:48s]``) and 14 in the spine (``scan_in[205:192]``), the
+last of them holding the APB domain's flip-flops alone. Chains
 are built per clock domain. Scan is inserted after synthesis, so the RTL
 ties ``scan_out`` low.
 
 ==========================================  ==============  ===================
 Ports                                       Modes           Outside, each way
 ==========================================  ==============  ===================
-``scan_in``, ``scan_out``                   func, bist      283 ps of ``clk``
+``scan_in``, ``scan_out`` 0 to 204          func, bist      283 ps of ``clk``
+``scan_in[205]``, ``scan_out[205]``         func, bist      4 ns of ``pclk``
 ``scan_*``, ``lw_*``, ``ro_*``, ``apb_*``   shift           4 ns of ``scan_clk``
 ==========================================  ==============  ===================
 

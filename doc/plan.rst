@@ -249,9 +249,13 @@ partition. Every macro is taken at 2.5 mW.
 Scan
 ----
 
-Chains are built per clock domain and per level, at most 300 flip-flops each:
-48 in each partition (12,300 / 48 = 256 a chain, 15% spare) and 12 in the
-spine (about 210 a chain), 204 at the top. Clock gates are ``ICGx1`` behind a
+Chains are built per clock domain and per level, at most 300 flip-flops each,
+with 10% spare: 48 in each partition (12,272 / 48 = 256 a chain) and 14 in
+the spine, 206 at the top. The first synthesis gave the spine 3,455
+flip-flops on ``clk`` and 65 on ``pclk``, so 13 chains take the core domain
+(266 a chain) and one the APB domain. The first plan's 12 spine chains
+would have held 288 core flip-flops each, with no chain left for the APB
+domain. Clock gates are ``ICGx1`` behind a
 wrapper with the test enable tied to ``scan_en``.
 
 Verification

@@ -23,7 +23,7 @@ package mop_pkg;
 
   // Scan chains
   localparam int PART_CHAINS = 48;
-  localparam int SPINE_CHAINS = 12;
+  localparam int SPINE_CHAINS = 14;
   localparam int TOP_CHAINS = 4 * PART_CHAINS + SPINE_CHAINS;
 
   // Credit counter saturates here

@@ -266,7 +266,10 @@ foreach net {VDD VSS} {
 verdict layers $ok $text
 
 # Scan: every spine flop on one chain from scan_in[i] to scan_out[i], at
-# most 300 a chain, and no chain ending on a synchronizer's first stage
+# most 300 a chain, no chain ending on a synchronizer's first stage, and no
+# chain holding flops of both clock domains. The APB domain's flops are those
+# of u_apb and its reset synchronizer, the only logic on the APB clock root.
+proc apb_domain {inst} { string match {u_apb[._]*} [string map {\\ ""} [$inst getName]] }
 proc repeater {inst} {
   set master [$inst getMaster]
   if {[$master isBlock]} { return 0 }
@@ -312,8 +315,10 @@ foreach term [$block getBTerms] {
   set next [shift_next [$term getNet]]
   if {[lindex $next 0] ne "flop"} continue
   set count 0
+  set apb_count 0
   while {[lindex $next 0] eq "flop"} {
     set flop [lindex $next 1]
+    if {[apb_domain $flop]} { incr apb_count }
     if {[dict exists $chained [$flop getName]]} {
       set ok 0
       append text "chain $index meets [$flop getName] twice; "
@@ -331,6 +336,10 @@ foreach term [$block getBTerms] {
   if {[string match *stage1* [$last getName]]} {
     set ok 0
     append text "chain $index ends on the synchronizer stage [$last getName]; "
+  }
+  if {$apb_count > 0 && $apb_count < $count} {
+    set ok 0
+    append text "chain $index holds $apb_count APB flops among [expr {$count - $apb_count}] core flops; "
   }
   if {$count > 300} { set ok 0 }
   lappend lengths $count

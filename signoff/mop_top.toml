@@ -34,6 +34,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# The spine's last scan chain holds the APB domain's flip-flops alone, so in
+# the at-speed modes its ports keep the APB ports' 4 ns each way.
+[[timing.port]]
+name = ["scan_in[205]", "scan_out[205]"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Scan chain ports in the at-speed modes: the top's wire from the edge to a
 # partition's scan pins takes 283 ps (30% of the period), and the partition
 # keeps its own 450 ps beyond it.

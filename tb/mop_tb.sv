@@ -54,8 +54,8 @@ module mop_tb;
 
   logic         test_mode;
   logic         scan_en;
-  logic [203:0] scan_in;
-  wire  [203:0] scan_out;
+  logic [205:0] scan_in;
+  wire  [205:0] scan_out;
 
   mop_top dut (
     .clk             (clk),

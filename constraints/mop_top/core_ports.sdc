@@ -30,12 +30,19 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # In these modes the chain ports reach only the partitions' scan pins and
 # the chain ends. Their budget leaves each partition its own 450 ps beyond
 # the top's wire: 30% of the period each way.
-set scan_ports_in [get_ports {scan_in[*]}]
-set scan_ports_out [get_ports {scan_out[*]}]
+set core_chains [lmap index [lsearch -all [lrepeat 205 x] x] { set index }]
+set scan_ports_in [get_ports [lmap index $core_chains { format {scan_in[%d]} $index }]]
+set scan_ports_out [get_ports [lmap index $core_chains { format {scan_out[%d]} $index }]]
 set_input_delay {*}$core_edge -max 283 $scan_ports_in
 set_input_delay {*}$core_edge -min 0 $scan_ports_in
 set_output_delay {*}$core_edge -max 283 $scan_ports_out
 set_output_delay {*}$core_edge -min 0 $scan_ports_out
+# The spine's last chain holds the APB domain's flops alone, so its ports are
+# timed against pclk with the APB ports' 4 ns each way.
+set_input_delay {*}$apb_edge -max 4000 [get_ports {scan_in[205]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[205]}]
+set_output_delay {*}$apb_edge -max 4000 [get_ports {scan_out[205]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[205]}]
 
 # Raw resets
 # The handshake outputs are also forced low by the raw rst_n pin, so that no

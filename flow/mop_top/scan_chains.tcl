@@ -1,13 +1,8 @@
 # Spine scan chains by location, after the first global placement. The
 # spine's chains are the scan_out ports that the RTL ties low; the others
-# belong to the partitions and pass straight through the top.
-#
-# The clk and pclk flops do not fill whole chains apart: 3,455 clk flops need
-# twelve chains of at most 300 with the 65 pclk flops on a thirteenth, and
-# the top has twelve. The first chain therefore runs through its clk flops
-# first and ends on the pclk flops. In shift both roots take scan_clk, and
-# the APB tree is the shorter one, so the step from the core tree into the
-# APB tree has its hold margin without a lockup latch.
+# belong to the partitions and pass straight through the top. The last spine
+# chain holds the pclk flops alone and the others share the clk flops, so no
+# chain crosses between the two clock trees.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -46,14 +41,17 @@ foreach inst [$block getInsts] {
     lappend core_flops $inst
   }
 }
-set total [expr {[llength $core_flops] + [llength $apb_list]}]
 set chain_count [llength $chains]
-set base [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
-if {$base + ($extra > 0) > $chain_limit} {
-  error "scan_chains.tcl: $total flops need chains of [expr {$base + 1}], over $chain_limit"
+if {$chain_count < 2} {
+  error "scan_chains.tcl: the spine needs a chain for each clock domain, found $chain_count"
 }
-if {[llength $apb_list] > $base} {
+set core_chains [expr {$chain_count - 1}]
+set base [expr {[llength $core_flops] / $core_chains}]
+set extra [expr {[llength $core_flops] % $core_chains}]
+if {$base + ($extra > 0) > $chain_limit} {
+  error "scan_chains.tcl: [llength $core_flops] clk flops need chains of [expr {$base + 1}], over $chain_limit"
+}
+if {[llength $apb_list] > $chain_limit} {
   error "scan_chains.tcl: [llength $apb_list] pclk flops do not fit one chain"
 }
 
@@ -63,9 +61,9 @@ proc flop_key {inst} {
 }
 
 # Bands: the clk flops sorted by height are cut into one band a chain, south
-# to north, the first band short by the pclk flops. Each chain runs east
-# through the lower half of its band and back west through the upper half, so
-# it starts and ends on the same side of the ring.
+# to north. Each chain runs east through the lower half of its band and back
+# west through the upper half, so it starts and ends on the same side of the
+# ring.
 proc serpentine {keys} {
   set half [expr {([llength $keys] + 1) / 2}]
   set sorted [lsort -integer -index 1 $keys]
@@ -77,16 +75,13 @@ proc serpentine {keys} {
 set sorted [lsort -integer -index 1 [lsort -integer -index 0 [lmap inst $core_flops { flop_key $inst }]]]
 set orders [dict create]
 set first 0
-for {set band 0} {$band < $chain_count} {incr band} {
+for {set band 0} {$band < $core_chains} {incr band} {
   set size [expr {$base + ($band < $extra)}]
-  if {$band == 0} { set size [expr {$size - [llength $apb_list]}] }
   set order [first_stage_last [serpentine [lrange $sorted $first [expr {$first + $size - 1}]]]]
   incr first $size
-  if {$band == 0} {
-    lappend order {*}[first_stage_last [serpentine [lmap inst $apb_list { flop_key $inst }]]]
-  }
   dict set orders [lindex $chains $band] $order
 }
+dict set orders [lindex $chains end] [first_stage_last [serpentine [lmap inst $apb_list { flop_key $inst }]]]
 
 proc pin_x {name} {
   set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
@@ -152,5 +147,4 @@ foreach index $chains {
     [expr {[llength $order] - $apb_count}] $apb_count [[lindex $order 0] getName] [[lindex $order end] getName]] \t]
 }
 close $record
-puts "Scan chains: $total spine flops on $chain_count chains of $base to [expr {$base + ($extra > 0)}],\
-  [llength $apb_list] pclk flops at the end of chain [lindex $chains 0]"
+puts "Scan chains: [llength $core_flops] clk flops on $core_chains chains of $base to [expr {$base + ($extra > 0)}], [llength $apb_list] pclk flops on one chain"

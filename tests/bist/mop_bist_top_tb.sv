@@ -59,8 +59,8 @@ module mop_bist_top_tb;
   logic         apb_pslverr;
   logic         test_mode;
   logic         scan_en;
-  logic [203:0] scan_in;
-  logic [203:0] scan_out;
+  logic [205:0] scan_in;
+  logic [205:0] scan_out;
 
   mop_top dut (.*);
 

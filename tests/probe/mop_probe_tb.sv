@@ -51,8 +51,8 @@ module mop_probe_tb;
   logic         apb_pslverr;
   logic         test_mode;
   logic         scan_en;
-  logic [203:0] scan_in;
-  logic [203:0] scan_out;
+  logic [205:0] scan_in;
+  logic [205:0] scan_out;
 
   mop_top dut (.*);
 
