@@ -15,7 +15,7 @@ help:
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
-SIGNOFF_QUICK ?= lock,design,bench,mutants
+SIGNOFF_QUICK ?= lock,design,bench,mutants,coverage
 
 .PHONY: signoff-quick
 signoff-quick:

@@ -144,7 +144,10 @@ plan, and each held for the plan as it then stood.
        capture paths between the two domains are live between two trees of
        very different size, and no sign-off mode times their hold.
      - Serious
-     - A capture timing run (``test_mode`` 1, ``scan_en`` 0) over the
-       crossing paths, with hold repaired in the flow.
-     - Not built yet: the capture run joins the flat timing script with the
-       clock trees, and is listed as open.
+     - A capture timing set (``test_mode`` 1, ``scan_en`` 0) in the flat
+       timing script, ``scan_clk`` in the layout constraints after the clock
+       tree so that hold repair sees these paths, and the APB tree delayed to
+       the core tree's latency.
+     - ``make flat-top`` (capture set): hold +3.4 ps at SS and +6.5 ps at FF
+       on the top's global-route estimate (run ``top-grt-clock-scan``). Open
+       until the top is routed and extracted.

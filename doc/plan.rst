@@ -258,6 +258,29 @@ would have held 288 core flip-flops each, with no chain left for the APB
 domain. Clock gates are ``ICGx1`` behind a
 wrapper with the test enable tied to ``scan_en``.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``11bd72f``. From there on an RTL change needs a
+reason from a report, a review or a failing test, and coverage runs in CI.
+
+The outline that the utilization targets give, from the routed partition
+(12,888 um2 of cells and macros, run ``part-signoff-gap``) and the spine at
+its first global route after the clock tree and hold repair (3,917 um2 of
+cells and 11,236 um2 of macros, run ``top-grt-clock-scan``):
+
+=========================  ====================================================
+Item                       Outline
+=========================  ====================================================
+Partition                  138 x 180 um (24,840 um2), 51.9% at 12,888 um2
+Spine                      80 um wide, 30,340 um2 of region, 49.9%
+Pair channel               4.32 um (north pair at 184.32 um, 32 strap pitches)
+Die (equal to the core)    356 x 364.5 um, ``die_area_um2`` 129,762
+=========================  ====================================================
+
+The layouts in ``runs/`` so far use the 135 x 178 um partition and the 72 um
+spine. Both levels are rebuilt on this outline next.
+
 Verification
 ------------
 

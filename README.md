@@ -14,9 +14,11 @@ BIST on all 24 SRAMs and full scan.
 *The routed partition (135 x 178 um): the four staging macros against the
 west edge, the 1,199 pins on the east edge.*
 
-**Status: not signed off.** The partition is routed to GDS; the top is
-placed and through its first global route. The top's clock tree, routing,
-GDS and both levels' full sign-off runs are open (see Open items).
+**Status: not signed off.** The partition is routed to GDS and passes every
+check of its full sign-off run. The top is placed, scan-stitched and clocked,
+and stops at its first global route on congestion at the ring's pin edge;
+its routing, GDS and full sign-off are open (see Open items). The RTL is
+frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -27,21 +29,21 @@ estimates.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed and extracted | 943 ps at SS, hold at FF | setup +25.0 ps, hold +10.6 ps, every mode | `runs/part-signoff-gap.rst` |
-| Core clock, top, placed | 943 ps at SS | +76.4 ps, ideal clocks | `runs/top-grt-committed.rst` |
+| Core clock, top | 943 ps at SS | placed +72.7 ps; global-route estimate -8.7 ps (not extracted) | `runs/top-scan-domains.rst` |
 | Sustained rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` |
 | End of workgroup to first row, idle packer | 17 or 18 edges | 18 | bench `test=workload` |
 | Lane write to staging, every partition | at most 8 edges | 6 | `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | `make test-probe` |
 | BIST flags a stuck bit in each macro | 24 of 24 | 24 of 24 | `make test-bist` |
 | Partition utilization | 52% | 51.2% placed, 53.6% routed (open) | `runs/part-outline.rst`, `runs/part-signoff-gap.rst` |
-| Spine utilization | 50% | 51.3% placed | `runs/top-grt-committed.rst` |
+| Spine utilization | 50% | 51.1% placed (open) | `runs/top-scan-domains.rst` |
 | Channels between partitions | at most 12 um | 6.3 um | `runs/top-grt-committed.rst` |
 | SLVT share | at most 35% | 3.2% (partition, placed) | `runs/part-outline.rst` |
-| Scan chains | at most 300 flops | partition 48 chains of 255 or 256, flushed in simulation; spine not stitched | `runs/part-route-first.rst` |
+| Scan chains, one clock domain each | at most 300 flops | partition 48 of 255 or 256, flushed in simulation; spine 13 of 265 or 266 and one APB chain of 65 | `runs/part-route-first.rst`, `runs/top-scan-domains.rst` |
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.62%; top not run | `runs/part-signoff-gap.rst` |
-| Spine congestion, first global route | no overflow | 3,114 overflow, 1,967 nets across mid-height | `runs/top-grt-committed.rst` |
+| Spine congestion, first global route | no overflow | 4,904 overflow (1,058 to 4,904 over the last runs), 2,024 nets across mid-height | `runs/top-scan-domains.rst` |
 | Cells | about 112,000 | 128,545 synthesized (4 x 28,808 + 13,313) | `runs/part-rebase-width.rst`, `runs/top-grt-committed.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition: every check but the record passes; top not run in full | `runs/part-signoff-gap.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition: PART_VERDICT; top not run in full | `runs/part-signoff-gap.rst` |
 
 ## Layout
 
@@ -83,17 +85,15 @@ package `rumur`.
 The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
-- The top stops at its first global route with overflow along the ring
-  columns' pin edges; its detailed routing, GDS and full sign-off are open.
-- Partition utilization is 53.6% routed against 52%, and the spine's 51.1%
-  against 50%.
-- The spine's flip-flops need a thirteenth scan chain so that the APB
-  domain has a chain of its own (a port change of the top), so the RTL is
-  not frozen yet.
+- The top stops at its first global route with overflow on M6 at the east
+  ring column's pin edge; its detailed routing, GDS and full sign-off are
+  open.
+- Both levels are to be rebuilt on the outline stated at RTL freeze
+  (partitions 138 x 180 um, spine 80 um, die 356 x 364.5 um). The current
+  layouts miss the utilization targets: partition 53.6% routed against 52%,
+  spine 51.1% placed against 50%.
 - Flat timing across both levels runs on the top's global-route estimate
-  only. Its capture set (design review R2-4) misses hold between the APB and
-  core trees.
-- Coverage (99% of lines and branches) passes, and joins CI at RTL freeze.
+  only (`make flat-top`), so it fails until the top is routed.
 - One mutant survives the testbench: the partition drain's held copy of the
   last vertex block (`mop_drain.sv`, `last_word_block`) stuck loading. The
   fill counts it copies never change during a drain, so no legal input
