@@ -47,3 +47,19 @@ the prefix count (``u_input`` to ``u_prefix``). The utilization is still
 1.6 points over the 52% target after the clock tree and 2,300 hold cells,
 and stays listed. The SRAM timing is typical only, so the slack figures are
 estimates.
+
+After the row was removed and the figures were recorded (``--record`` on
+placement, slack, power, routing, size, then bench, sdc, exceptions and
+constrained), a second full run on commit a0bfc5c passed every check:
+
+::
+
+  PASS  routing      6 of 6 items passed, 501 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mop_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The project's own partition checks that the command does not make are the
+scan shift and four-state reset simulations (``make scan-part reset-part``,
+both pass) and the floorplan check, which fails only on the 53.6%
+utilization listed in ``signoff/pending``.
+

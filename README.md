@@ -14,8 +14,8 @@ BIST on all 24 SRAMs and full scan.
 *The routed partition (135 x 178 um): the four staging macros against the
 west edge, the 1,199 pins on the east edge.*
 
-**Status: not signed off.** The partition is routed to GDS and passes every
-check of its full sign-off run. The top is placed, scan-stitched and clocked,
+**Status: not signed off.** The partition is routed to GDS and its full
+sign-off run gives SIGNOFF PASS. The top is placed, scan-stitched and clocked,
 and stops at its first global route on congestion at the ring's pin edge;
 its routing, GDS and full sign-off are open (see Open items). The RTL is
 frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze).
