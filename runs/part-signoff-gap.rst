@@ -54,7 +54,7 @@ constrained), a second full run on commit a0bfc5c passed every check:
 
 ::
 
-  PASS  routing      6 of 6 items passed, 501 s
+  PASS  routing      6 of 6 items passed, 525 s
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS mop_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 

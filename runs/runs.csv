@@ -24,3 +24,4 @@ top-run21,mop_top,5_1_grt,-0.3,-0.3,13.2,3344,,3947,32688,top-grt-clock-scan.rst
 top-run23,mop_top,5_1_grt,-17.1,-103.4,15.7,2025,,4033,32123,top-grt-clock-scan.rst
 top-run24,mop_top,5_1_grt,-56.4,-17366.5,-5.3,1058,,3917,31161,top-grt-clock-scan.rst
 top-scan-domains,mop_top,5_1_grt,-8.7,-8.7,26.0,4904,,,,top-scan-domains.rst
+part-signoff-pass,mop_part,6_final,25.0,0,10.6,0,0,12888,37016,part-signoff-gap.rst

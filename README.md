@@ -43,7 +43,7 @@ estimates.
 | Static IR drop | 2.0% top, 1.0% partition | partition 0.62%; top not run | `runs/part-signoff-gap.rst` |
 | Spine congestion, first global route | no overflow | 4,904 overflow (1,058 to 4,904 over the last runs), 2,024 nets across mid-height | `runs/top-scan-domains.rst` |
 | Cells | about 112,000 | 128,545 synthesized (4 x 28,808 + 13,313) | `runs/part-rebase-width.rst`, `runs/top-grt-committed.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition: every check passes but the record, which needs its figures in `runs/signoff.csv`; top not run in full | `runs/part-signoff-gap.rst` |
+| Sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (commit a0bfc5c); top not run in full | `runs/part-signoff-gap.rst` |
 
 ## Layout
 
