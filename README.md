@@ -22,7 +22,8 @@ frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
-Figures are from the run named in each row, each of which names its commit.
+Figures come from the run record named in each row, which names its commit,
+or from the named command at this commit.
 Timing figures rest on the kit's typical-only SRAM model, so they are
 estimates.
 
