@@ -18,8 +18,8 @@ export SYNTH_NETLIST_FILES = build/part/synth/mop_part.v
 export SDC_FILE            = constraints/mop_part/layout.sdc
 
 # Floorplan
-export DIE_AREA          = 0 0 135 178
-export CORE_AREA         = 0 0.27 134.46 177.66
+export DIE_AREA          = 0 0 139 180
+export CORE_AREA         = 0 0.27 138.456 179.55
 export FOOTPRINT_TCL     = flow/mop_part/pins.tcl
 export POST_FLOORPLAN_TCL = flow/mop_part/floorplan.tcl
 export MIN_ROUTING_LAYER = M2
@@ -29,7 +29,9 @@ export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = flow/mop_part/macros.tcl
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 4
-export MACRO_ROWS_HALO_Y   = 10
+# 12 um above the north macros reaches past the core's top edge, so no sliver
+# of rows is left there whose rails would reach the west edge as supply pins
+export MACRO_ROWS_HALO_Y   = 12
 
 # Power grid
 export PDN_TCL = flow/mop_part/pdn.tcl
