@@ -64,7 +64,8 @@ signoff-part-own:
 
 signoff-top-layout:
 	$(MAKE) --no-print-directory synth-top route-top
-	$(MAKE) --no-print-directory final-top picture-top check-top
+	$(MAKE) --no-print-directory final-top picture-top
+	$(MAKE) --no-print-directory check-top TOP_CHECK_DEF=$(TOP_FINAL)/mop_top.def
 
 signoff-top:
 	signoff run signoff/mop_top.toml --out $(BUILD)/signoff/mop_top

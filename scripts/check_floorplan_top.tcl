@@ -42,11 +42,12 @@ set die [$block getDieArea]
 set core $die
 proc um {value} { global dbu; expr {$value / double($dbu)} }
 
-# Partitions, ring macros and cells
+# Partitions, ring macros and cells; filler cells of a routed layout are left out
 set partitions [dict create]
 set rams {}
 set cells {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set master [[$inst getMaster] getName]
   if {$master eq "mop_part"} {
     dict set partitions [$inst getName] $inst
@@ -135,39 +136,52 @@ if {$ok} {
 }
 verdict channels $ok [string trimright $text "; "]
 
-# Supply straps on M8 over each partition's M6 VDD straps
-set m8_vdd {}
-set vdd [$block findNet VDD]
-if {$vdd ne "NULL"} {
-  foreach swire [$vdd getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} { lappend m8_vdd [list [$box yMin] [$box yMax]] }
-    }
-  }
-}
+# Supply straps on M8 over each partition's M6 straps of the same net, each
+# covering the partition strap's whole width
 set text {}
 set ok 1
-dict for {name inst} $partitions {
-  set box [$inst getBBox]
-  set landed 0
-  set missed 0
-  foreach wire $m8_vdd {
-    lassign $wire bottom top
-    if {$bottom < [$box yMin] || $top > [$box yMax]} continue
-    set hit 0
-    foreach strap $straps {
-      set y [expr {[$box yMin] + $strap}]
-      if {$bottom <= $y && $top > $y} { set hit 1 }
+foreach net_name {VDD VSS} {
+  set part_straps {}
+  foreach mterm [$part_master getMTerms] {
+    if {[$mterm getName] ne $net_name} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M6"} { lappend part_straps [list [$box yMin] [$box yMax]] }
+      }
     }
-    incr [expr {$hit ? "landed" : "missed"}]
   }
-  if {!$landed || $missed} { set ok 0 }
-  lappend text "$name $landed on straps, $missed off"
+  set m8_straps {}
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} { lappend m8_straps [list [$box yMin] [$box yMax]] }
+      }
+    }
+  }
+  dict for {name inst} $partitions {
+    set box [$inst getBBox]
+    set landed 0
+    set missed 0
+    foreach wire $m8_straps {
+      lassign $wire bottom top
+      if {$bottom < [$box yMin] || $top > [$box yMax]} continue
+      set hit 0
+      foreach strap $part_straps {
+        lassign $strap low high
+        if {$bottom <= [$box yMin] + $low && $top >= [$box yMin] + $high} { set hit 1 }
+      }
+      incr [expr {$hit ? "landed" : "missed"}]
+    }
+    if {!$landed || $missed} { set ok 0 }
+    lappend text "$name $net_name $landed on straps, $missed off"
+  }
 }
-verdict straps $ok "M8 VDD straps over the partitions: [join $text {; }]"
+verdict straps $ok "M8 straps over the partitions: [join $text {; }]"
 
 # Ring: west column slices 0 and 1 facing west, east column slices 2 and 3
-# facing east, back to back, lower slice south, even macro below odd
+# facing east, back to back, lower slice south, even macro below odd, each
+# two M4 pitches above the one below
 set ok 1
 set text ""
 foreach inst $rams {
@@ -192,7 +206,7 @@ foreach inst $rams {
   }
 }
 if {$ok} {
-  set height [[[lindex $rams 0] getMaster] getHeight]
+  set height [expr {[[[lindex $rams 0] getMaster] getHeight] + 2 * [[$tech findLayer M4] getPitch]}]
   set west [[dict get $ring 0 0] xMax]
   set bottom [[dict get $ring 0 0] yMin]
   for {set slice 0} {$slice < 4} {incr slice} {

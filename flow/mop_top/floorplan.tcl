@@ -11,9 +11,12 @@ set part_width [$partition getWidth]
 set part_height [$partition getHeight]
 set ram_width [$ram getWidth]
 
-# Spine: the ring's two columns back to back, a logic lane on each side
-set lane_width [expr {round(19.28 * $dbu)}]
-set spine_width [expr {2 * $ram_width + 2 * $lane_width}]
+# Spine: 80 um, the ring's two columns back to back and a logic lane of
+# about 23 um on each side, which the spine's 50% utilization target gives
+set spine_width [expr {round(80.0 * $dbu)}]
+if {$spine_width < 2 * $ram_width + round(20 * $dbu)} {
+  error "floorplan.tcl: a spine of [expr {$spine_width / double($dbu)}] um leaves lanes under 10 um"
+}
 
 # Supply strap pitch of the partition, from its VDD pins on M6
 set strap_bottoms {}
@@ -48,8 +51,8 @@ foreach name [lsort -unique $pin_layers] {
 }
 
 # The north pair sits a whole number of strap pitches above the south pair,
-# on the pin grid, at least 6 um and at most 12 um above it.
-set channel_least [expr {6 * $dbu}]
+# on the pin grid, at least 4 um and at most 12 um above it.
+set channel_least [expr {4 * $dbu}]
 set channel_most [expr {12 * $dbu}]
 set north_y [expr {(($part_height + $channel_least + $strap_pitch - 1) / $strap_pitch) * $strap_pitch}]
 while {$north_y % $pin_grid && $north_y - $part_height <= $channel_most} {

@@ -37,9 +37,13 @@ if {$partitions != 4} { error "macros.tcl: found $partitions partitions, not 4" 
 # The west column holds slices 0 and 1, pins facing west; the east column
 # slices 2 and 3, pins facing east. In each column the lower slice sits in the
 # south half, and each slice's even macro lies just below its odd one.
+# Stacked macros stand two M4 pitches apart: abutted, the router left a
+# spacing marker at every join, between a pin wire and the next macro's M4
+# obstruction.
 set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-set ring_bottom [expr {([$core yMin] + [$core yMax] - 4 * $ram_height) / 2}]
 set m4_pitch [[[$database getTech] findLayer M4] getPitch]
+set ram_step [expr {$ram_height + 2 * $m4_pitch}]
+set ring_bottom [expr {([$core yMin] + [$core yMax] - 3 * $ram_step - $ram_height) / 2}]
 set ring_bottom [expr {($ring_bottom / $m4_pitch) * $m4_pitch}]
 set rams 0
 foreach inst [$block getInsts] {
@@ -48,7 +52,7 @@ foreach inst [$block getInsts] {
     error "macros.tcl: ring macro [$inst getName] has no half and slice number"
   }
   set x [expr {$slice < 2 ? $spine_middle - $ram_width : $spine_middle}]
-  set y [expr {$ring_bottom + (2 * ($slice % 2) + $half) * $ram_height}]
+  set y [expr {$ring_bottom + (2 * ($slice % 2) + $half) * $ram_step}]
   set orientation [expr {$slice < 2 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list [microns $x] [microns $y]] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

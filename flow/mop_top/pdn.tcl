@@ -31,11 +31,14 @@ while {$vss_centre < $vdd_centre + $strap_pitch / 2} { incr vss_centre $strap_pi
 
 # M8 takes every other partition strap pair: VDD over a VDD strap, VSS over
 # the VSS strap of the next pair, so the stacked vias land on their own net.
-set m8_width 1.6
+# The offset places a strap's centre, so each M8 strap is centred on its
+# partition strap. At 1.6 um (and 1.2 um) wide the grid builder dropped every
+# VSS strap, whose centre lies 2.88 um from a VDD strap, and left the
+# partitions' and ring macros' VSS unconnected; at 1.0 um both nets stay.
+set m8_width 1.0
 set m8_pitch [expr {2.0 * $strap_pitch / $dbu}]
-set vdd_offset [expr {$vdd_centre / double($dbu) - $m8_width / 2}]
-while {$vdd_offset < 0} { set vdd_offset [expr {$vdd_offset + $m8_pitch}] }
-set vss_offset [expr {$vss_centre / double($dbu) - $m8_width / 2}]
+set vdd_offset [expr {$vdd_centre / double($dbu)}]
+set vss_offset [expr {$vss_centre / double($dbu)}]
 
 # Core grid
 define_pdn_grid -name top -voltage_domains CORE -pins M9
