@@ -147,7 +147,9 @@ early-top:
 	$(TOP_PIN) signoff run signoff/mop_top.toml -j $(TOP_CORES) --out $(TOP_BUILD)/signoff-early \
 	  --early $(or $(wildcard $(TOP_RESULTS)/3_place.def),$(TOP_BUILD)/synth/mop_top.v)
 
+# The floorplan check reads the placement unless TOP_CHECK_DEF names another
+TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_place.def
 check-top:
-	CHECK_DEF=$(TOP_RESULTS)/3_place.def CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=$(TOP_CONFIG) \
+	CHECK_DEF=$(TOP_CHECK_DEF) CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=$(TOP_CONFIG) \
 	  $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init scripts/check_floorplan_top.tcl 2>&1 \
 	  | grep -v 'generated-by\|^\[INFO\|^read' | tee $(TOP_BUILD)/check_floorplan.log; exit $${PIPESTATUS[0]}
