@@ -48,9 +48,9 @@ ci:
 # project's own checks. Each step runs, the summary line counts them, and the
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
-  signoff-top-layout signoff-top flat-top test-bist test-probe bench-random
+  signoff-top-layout signoff-top signoff-top-own flat-top test-bist test-probe bench-random
 
-.PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top
+.PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:
 	$(MAKE) --no-print-directory flow-part-final
 	$(MAKE) --no-print-directory final-part views-part picture-part
@@ -69,6 +69,9 @@ signoff-top-layout:
 
 signoff-top:
 	signoff run signoff/mop_top.toml --out $(BUILD)/signoff/mop_top
+
+signoff-top-own:
+	$(MAKE) --no-print-directory scan-top reset-top
 
 signoff:
 	@pass=0; fail=0; failed=""; \

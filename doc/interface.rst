@@ -383,6 +383,13 @@ credits once ``ro_credit_ready`` is high.
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles, and ``presetn``
 low for at least 4 ``pclk`` cycles. During ``rst_n``, ``clk`` must run.
 
+At power-up both resets are low and every flip-flop holds an unknown value.
+``rst_n`` must then rise no earlier than ``presetn``. Released first, the core
+would sample the APB side's request register before ``presetn`` has cleared
+it, and could take a register access (a BIST start, for example) that no
+master made. A four-state simulation of the top netlist showed ``lw_ready``
+unknown after that order.
+
 Count as edge 1 the first rising edge of ``clk`` after ``rst_n`` rises. The
 first beat can be accepted at edge 6 or 7 (the synchronizer resolves within
 one edge), when ``lw_ready`` first reads high, and ``ro_credit_ready`` rises

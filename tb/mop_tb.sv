@@ -638,7 +638,8 @@ module mop_tb;
     end
   endtask
 
-  // Both resets from time 0 at their minimum lengths
+  // Both resets from time 0 at their minimum lengths, rst_n rising no
+  // earlier than presetn as the power-up order requires
   task automatic power_up();
     real core_phase;
     real apb_phase;
@@ -647,6 +648,8 @@ module mop_tb;
     fork
       begin
         #(8.0 * clk_period + core_phase * clk_period);
+        wait (presetn === 1'b1);
+        #(core_phase * clk_period);
         rst_n = 1'b1;
         since_release = 0;
       end
