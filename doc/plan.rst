@@ -102,9 +102,9 @@ Sizes
 =================  ========  ==========  ======  =======================
 Level              Cells     Flip-flops  Macros  Area (um2)
 =================  ========  ==========  ======  =======================
-``mop_part``       24,000    12,300      4       24,030 outline, 52%
-spine              16,000    2,500       8       27,790 region, 50%
-total              112,000   51,700      24      about 123,910 core
+``mop_part``       24,000    12,300      4       25,020 outline, 52%
+spine              16,000    2,500       8       30,418 region, 50%
+total              112,000   51,700      24      130,498 core
 =================  ========  ==========  ======  =======================
 
 The estimates count placed cells, so clock-tree, repeater and hold cells are
@@ -136,31 +136,37 @@ clock tree and hold cells (37,016 placed cells in the routed partition, run
 Floorplan
 ---------
 
-The core is 342 x 362.3 um. The partitions are 135 x 178 um each, in two
-pairs beside a spine 72 um wide, with a 6.3 um channel between the members
-of a pair (135 + 72 + 135 = 342 um across, 178 + 6.3 + 178 = 362.3 um up).
-The channel makes the north partition's offset 184.32 um, 32 pitches of the
-partition's 5.76 um M6 straps, so both pairs line up with the top's straps.
-The strap pitch is also a whole number of M4 tracks, which keeps the north
-pair's pins on the track grid. The spine's region is the core less the four
-partition outlines, 123,910 - 96,120 = 27,790 um2, channels included.
+The core is 358.02 x 364.5 um, and the die is the core. The partitions are
+139 x 180 um each, in two pairs beside a spine 80 um wide, with a 4.32 um
+channel between the members of a pair (139 + 80 + 139 = 358 um across, on
+the 54 nm site grid 358.02 um; 180 + 4.32 + 180 = 364.32 um up, 364.5 um on
+the row grid). The channel makes the north partition's offset 184.32 um, 32
+pitches of the partition's 5.76 um M6 straps, so both pairs line up with the
+top's straps. The strap pitch is also a whole number of M4 tracks, which
+keeps the north pair's pins on the track grid. The spine's region is the
+core less the four partition outlines, 130,498 - 100,080 = 30,418 um2,
+channels included.
 
 The first plan had 125 x 172 um partitions. The first placement filled 57.5%
 of that outline, because the 12,272 scan flip-flops (4,478 um2) and the four
-macros (5,618 um2) alone take 47%, so the outline grew to 24,030 um2, which
-holds the same placement at about 51% and leaves room for the clock tree. The
-run records are ``part-place-first.rst`` and ``part-outline.rst``. ``u_part0`` (south-west) and ``u_part1``
+macros (5,618 um2) alone take 47%, so the outline grew to 135 x 178 um. The
+routed partition then filled 53.6% of it, with the clock tree and the hold
+cells of the scan paths, and the outline was set at RTL freeze from that
+area (see RTL freeze). The run records are ``part-place-first.rst``,
+``part-outline.rst`` and ``part-outline-139.rst``. ``u_part0`` (south-west) and ``u_part1``
 (north-west) are placed R0, and ``u_part2`` (south-east) and ``u_part3``
 (north-east) are placed MY, so every partition's pin edge faces the spine.
 
 The ring's eight macros stand in the middle of the spine as two columns of
-four (2 x 16.72 = 33.4 um wide, 4 x 84 = 336 um tall, within the 362.3 um
-height). The west column holds
+four (2 x 16.72 = 33.4 um wide, 4 x 84 um and three gaps of two M4
+pitches, 336.3 um tall, within the 364.5 um height). The west column holds
 bits 255:0 with its pins facing west, the east column bits 511:256 with its
 pins facing east. In each column the even and odd macros of one 128-bit slice
 sit together, the lower slice in the south half and the upper slice in the
-north half. That leaves a logic lane of (72 - 33.4) / 2 = 19.3 um on each
+north half. That leaves a logic lane of (80 - 33.4) / 2 = 23.3 um on each
 side for the drain selects, write-data and read-select logic of its 256 bits.
+The stacked macros stand two M4 pitches apart, since abutted macros left a
+router spacing marker at each join.
 
 Lane writes, APB, scan, clocks and resets enter on the south edge. Ring rows
 leave, and credits enter, on the north edge.
@@ -173,12 +179,12 @@ The four staging macros form a 2 x 2 block against the partition's outer
 (2 x 16.72 + 8 = 41.4 um wide, 2 x 84 = 168 um tall). The partial rows fill
 the middle, and the input pipeline and the drain registers lie along the pin
 edge. The macros take 4 x 1,404 = 5,618 um2, so 52% of the outline leaves
-24,030 x 0.52 - 5,618 = 6,878 um2 for cells.
+25,020 x 0.52 - 5,618 = 7,392 um2 for cells.
 
 The partition has 1,199 pins, all on its east edge: 598 inputs (``lw_*`` 534,
 ``dr_grant`` and ``dr_vbase`` 11, ``bist_start``, ``clk``, ``rst_n``,
 ``test_mode``, ``scan_en`` and 48 scan inputs) and 601 outputs (``dr_*`` 514,
-BIST 38, ``err`` and 48 scan outputs). On M4 alone (48 nm pitch) the 178 um
+BIST 38, ``err`` and 48 scan outputs). On M4 alone (48 nm pitch) the 180 um
 edge has about 3,700 horizontal tracks, so the pins take about a third of
 them.
 
@@ -264,22 +270,20 @@ RTL freeze
 The RTL is frozen at commit ``11bd72f``. From there on an RTL change needs a
 reason from a report, a review or a failing test, and coverage runs in CI.
 
-The outline that the utilization targets give, from the routed partition
-(12,888 um2 of cells and macros, run ``part-signoff-gap``) and the spine at
-its first global route after the clock tree and hold repair (3,917 um2 of
-cells and 11,236 um2 of macros, run ``top-grt-clock-scan``):
+The outline that the utilization targets give was first worked out from
+the routed 135 x 178 um partition (12,888 um2 of cells and macros) as
+138 x 180 um. Routed on that outline, the partition took 12,932 um2, or
+52.1%, so the partition grew to 139 um. Both levels are now built on this
+outline (runs ``part-outline-139`` and ``top-spine-80``):
 
 =========================  ====================================================
 Item                       Outline
 =========================  ====================================================
-Partition                  138 x 180 um (24,840 um2), 51.9% at 12,888 um2
-Spine                      80 um wide, 30,340 um2 of region, 49.9%
+Partition                  139 x 180 um (25,020 um2), 51.3% routed
+Spine                      80 um wide, 30,418 um2 of region, 48.6% routed
 Pair channel               4.32 um (north pair at 184.32 um, 32 strap pitches)
-Die (equal to the core)    356 x 364.5 um, ``die_area_um2`` 129,762
+Die (equal to the core)    358.02 x 364.5 um, ``die_area_um2`` 130,498
 =========================  ====================================================
-
-The layouts in ``runs/`` so far use the 135 x 178 um partition and the 72 um
-spine. Both levels are rebuilt on this outline next.
 
 Verification
 ------------

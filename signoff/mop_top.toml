@@ -28,6 +28,16 @@ sdc = ["constraints/mop_top/bist.sdc"]
 name = "shift"
 sdc = ["constraints/mop_top/shift.sdc"]
 
+# The widest writable field is ERROR's 13 bits, so write data above bit 12
+# is never stored (Interface specification, APB interface and registers).
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+  "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+  "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are at most 13 bits wide, and writes ignore the bits above"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
