@@ -1,15 +1,15 @@
 name,figure,value
-mop_part,bench_eow_to_row,18
+mop_part,bench_eow_to_row,17
 mop_part,bench_retire_cycles,241
-mop_part,cell_area_um2,7202.8
-mop_part,core_area_um2,15786.3
-mop_part,die_area_um2,24030
+mop_part,cell_area_um2,7158.07
+mop_part,core_area_um2,16670.9
+mop_part,die_area_um2,25020
 mop_part,excepted_endpoints,0
 mop_part,exceptions,8
-mop_part,hold_slack_ns,0.010578
+mop_part,hold_slack_ns,0.011017
 mop_part,period_ns,0.943
-mop_part,power_mw,31.4017
-mop_part,setup_slack_ns,0.024979
+mop_part,power_mw,31.3437
+mop_part,setup_slack_ns,0.030268
 mop_part,synth_cells,28804
 mop_part,timed_endpoints,77866
-mop_part,wire_length_um,414453
+mop_part,wire_length_um,416334
