@@ -38,6 +38,39 @@ names = ["apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
   "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are at most 13 bits wide, and writes ignore the bits above"
 
+# APB bridge: a four-phase request and acknowledge, each through a two-flop
+# synchronizer, with the address, write data and response held in their
+# registers while the handshake is open
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+reason = "held in pclk registers while the request is high; the core takes them after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_error", "u_regs.response_data"]
+reason = "held in clk registers while the acknowledge is high; the APB side takes them after the synchronized acknowledge"
+
+# Resets: each asserted asynchronously and released through its domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage1"]
+modes = ["func", "bist"]
+reason = "core reset, synchronized to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func", "bist"]
+reason = "APB reset, synchronized to pclk"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

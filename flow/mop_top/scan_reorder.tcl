@@ -89,18 +89,18 @@ puts $record "chain\tflops\tinverted\tclk\tpclk\tfirst\tlast"
 set steps_before 0
 set steps_after 0
 set chains 0
-# The load on a net that leads on to the scan_out port, or the port itself
-proc port_entry {net} {
-  foreach term [$net getBTerms] {
-    if {[string match scan_out* [$term getName]]} { return $term }
+# The input of the repeater that drives a scan_out port and nothing else.
+# The chain's last step is moved there: a repeater earlier on the old path
+# can also carry functional loads of the old last flop, and moving its input
+# handed those loads the new last flop's output.
+proc port_driver_input {index} {
+  set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
+  set driver [lindex [lmap t [$net getITerms] { if {![$t isOutputSignal]} continue; set t }] 0]
+  set loads [lmap t [$net getITerms] { if {![$t isInputSignal]} continue; set t }]
+  if {$driver eq "" || [llength $loads] || ![repeater [$driver getInst]]} {
+    error "scan_reorder.tcl: scan_out\[$index\] is not driven by a repeater of its own"
   }
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    set inst [$term getInst]
-    if {![repeater $inst]} continue
-    if {[port_entry [repeater_output $inst]] ne ""} { return $term }
-  }
-  return ""
+  lindex [lmap t [[$driver getInst] getITerms] { if {![$t isInputSignal]} continue; set t }] 0
 }
 
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
@@ -119,7 +119,7 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   if {[lindex $next 0] ne "port" || [[lindex $next 1] getName] ne "scan_out\[$index\]"} {
     error "scan_reorder.tcl: chain $index does not end on scan_out\[$index\]"
   }
-  set entry [port_entry [[[lindex $order end] findITerm QN] getNet]]
+  set entry [port_driver_input $index]
   set apb [lmap inst $order { if {![dict exists $apb_flops [plain_name $inst]]} continue; set inst }]
   set core [lmap inst $order { if {[dict exists $apb_flops [plain_name $inst]]} continue; set inst }]
   incr steps_before [leaf_changes $order]
