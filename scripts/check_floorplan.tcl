@@ -1,5 +1,6 @@
 # Floorplan and scan targets of a placed partition (CHECK_DEF, CHECK_LEFS, CHECK_CONFIG); any FAIL exits 1
 
+set slvt_limit 35.0
 set target_utilization 52.0
 set macro_channel 8.0
 set chain_limit 300
@@ -62,6 +63,19 @@ foreach inst [concat $cells $macros] {
 set utilization [expr {100.0 * $area / $die_area}]
 verdict utilization [expr {$utilization <= $target_utilization}] \
   [format "%.1f%% (%.0f um2 of %.0f um2, target %.1f%%)" $utilization $area $die_area $target_utilization]
+
+# SLVT share of the placed cells, taps left out
+set counted 0
+set slvt 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
+verdict slvt [expr {$counted > 0 && $share <= $slvt_limit}] \
+  [format "%.1f%% of %d cells (%d SLVT, limit %.0f%%)" $share $counted $slvt $slvt_limit]
 
 # Macros: a 2 x 2 block against the west edge, pins facing east, 8 um channel,
 # rows two M4 pitches apart

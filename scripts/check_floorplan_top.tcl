@@ -1,5 +1,6 @@
 # Floorplan targets of the placed top (CHECK_DEF, CHECK_LEFS, CHECK_CONFIG); any FAIL exits 1
 
+set slvt_limit 35.0
 set target_utilization 50.0
 set channel_limit 12.0
 set signal_top M7
@@ -278,6 +279,19 @@ foreach net {VDD VSS} {
   }
 }
 verdict layers $ok $text
+
+# SLVT share of the placed cells, taps left out
+set counted 0
+set slvt 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
+verdict slvt [expr {$counted > 0 && $share <= $slvt_limit}] \
+  [format "%.1f%% of %d cells (%d SLVT, limit %.0f%%)" $share $counted $slvt $slvt_limit]
 
 # Scan: every spine flop on one chain from scan_in[i] to scan_out[i], at
 # most 300 a chain, no chain ending on a synchronizer's first stage, and no
