@@ -25,3 +25,7 @@ top-run23,mop_top,5_1_grt,-17.1,-103.4,15.7,2025,,4033,32123,top-grt-clock-scan.
 top-run24,mop_top,5_1_grt,-56.4,-17366.5,-5.3,1058,,3917,31161,top-grt-clock-scan.rst
 top-scan-domains,mop_top,5_1_grt,-8.7,-8.7,26.0,4904,,,,top-scan-domains.rst
 part-signoff-pass,mop_part,6_final,25.0,0,10.6,0,0,12888,37016,part-signoff-gap.rst
+part-outline-138,mop_part,6_final,,,,0,,12932,,part-outline-139.rst
+part-outline-139,mop_part,6_final,30.3,0,11.0,0,0,12844,36563,part-outline-139.rst
+top-spine-80,mop_top,6_final,,,,46,7,,,top-spine-80.rst
+top-spine-80-grid,mop_top,6_final,,,,147,0,14902,28615,top-spine-80.rst

@@ -11,14 +11,19 @@ BIST on all 24 SRAMs and full scan.
 
 ![Routed partition mop_part](doc/images/mop_part.png)
 
-*The routed partition (135 x 178 um): the four staging macros against the
+*The routed partition (139 x 180 um): the four staging macros against the
 west edge, the 1,199 pins on the east edge.*
 
-**Status: not signed off.** The partition is routed to GDS and its full
-sign-off run gives SIGNOFF PASS. The top is placed, scan-stitched and clocked,
-and stops at its first global route on congestion at the ring's pin edge;
-its routing, GDS and full sign-off are open (see Open items). The RTL is
-frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze).
+**Status: not signed off.** Both levels are built on the outline stated at
+RTL freeze (partitions 139 x 180 um, an 80 um spine, a die of 358.02 x
+364.5 um) and routed to GDS. The partition's full sign-off run gives SIGNOFF
+PASS (commit 1dac290). The top routes with no detailed-route marker, and on
+its rebuilt supply grid drc, ir and equivalence pass; its lvs wells item
+fails, and its full run at commit 6ccb685 had not finished when this was
+written (see Open items). The RTL is frozen at commit `11bd72f`
+(`doc/plan.rst`, RTL freeze).
+
+![Routed top mop_top](doc/images/mop_top.png)
 
 ## Targets and results
 
@@ -29,22 +34,24 @@ estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 943 ps at SS, hold at FF | setup +25.0 ps, hold +10.6 ps, every mode | `runs/part-signoff-gap.rst` |
-| Core clock, top | 943 ps at SS | placed +72.7 ps; global-route estimate -8.7 ps (not extracted) | `runs/top-scan-domains.rst` |
+| Core clock, partition, routed and extracted | 943 ps at SS, hold at FF | setup +30.3 ps, hold +11.0 ps, every mode | `runs/part-outline-139.rst` |
+| Core clock, top | 943 ps at SS, hold at FF | slack check passed in every mode and corner on the first routed top (before the grid rebuild); final figures open | `runs/top-spine-80.rst` |
 | Sustained rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` |
 | End of workgroup to first row, idle packer | 17 or 18 edges | 18 | bench `test=workload` |
 | Lane write to staging, every partition | at most 8 edges | 6 | `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | `make test-probe` |
 | BIST flags a stuck bit in each macro | 24 of 24 | 24 of 24 | `make test-bist` |
-| Partition utilization | 52% | 51.2% placed, 53.6% routed (open) | `runs/part-outline.rst`, `runs/part-signoff-gap.rst` |
-| Spine utilization | 50% | 51.1% placed (open) | `runs/top-scan-domains.rst` |
-| Channels between partitions | at most 12 um | 6.3 um | `runs/top-grt-committed.rst` |
-| SLVT share | at most 35% | 3.2% (partition, placed) | `runs/part-outline.rst` |
+| Partition utilization | 52% | 51.3% routed | `runs/part-outline-139.rst` |
+| Spine utilization | 50% | 49.0% routed | `runs/top-spine-80.rst` |
+| Channels between partitions | at most 12 um | 4.32 um | `runs/top-spine-80.rst` |
+| SLVT share | at most 35% | partition 2.3%, spine 8.5%, routed | `runs/part-outline-139.rst`, `runs/top-spine-80.rst` |
 | Scan chains, one clock domain each | at most 300 flops | partition 48 of 255 or 256, flushed in simulation; spine 13 of 265 or 266 and one APB chain of 65 | `runs/part-route-first.rst`, `runs/top-scan-domains.rst` |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.62%; top not run | `runs/part-signoff-gap.rst` |
-| Spine congestion, first global route | no overflow | 4,904 overflow (1,058 to 4,904 over the last runs), 2,024 nets across mid-height | `runs/top-scan-domains.rst` |
+| Static IR drop | 2.0% top, 1.0% partition | partition 0.62%; top passes on the rebuilt grid | `runs/part-signoff-gap.rst`, `runs/top-spine-80.rst` |
+| Spine congestion, first global route | no overflow | 19 to 661 edges over the derated capacity, all with free tracks; 2,094 nets across mid-height; 0 detailed-route markers | `runs/top-spine-80.rst` |
 | Cells | about 112,000 | 128,545 synthesized (4 x 28,808 + 13,313) | `runs/part-rebase-width.rst`, `runs/top-grt-committed.rst` |
-| Sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (commit a0bfc5c); top not run in full | `runs/part-signoff-gap.rst` |
+| Scan shift through every chain of the top | 206 chains | 206 flushed, longest 266 | `make scan-top` |
+| Control outputs known after reset, top netlist | all known | all known | `make reset-top` |
+| Sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (commit 1dac290); top: lvs wells fails, full run open | `runs/part-outline-139.rst`, `runs/top-spine-80.rst` |
 
 ## Layout
 
@@ -87,15 +94,14 @@ package `rumur`.
 The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
-- The top stops at its first global route with overflow on M6 at the east
-  ring column's pin edge; its detailed routing, GDS and full sign-off are
-  open.
-- Both levels are to be rebuilt on the outline stated at RTL freeze
-  (partitions 138 x 180 um, spine 80 um, die 356 x 364.5 um). The current
-  layouts miss the utilization targets: partition 53.6% routed against 52%,
-  spine 51.1% placed against 50%.
-- Flat timing across both levels runs on the top's global-route estimate
-  only (`make flat-top`), so it fails until the top is routed.
+- The top's lvs check reports 1,168 n-wells without a tap inside the
+  partitions, although the partition's own run passes the same check on
+  the same GDS. The cause is not found (`signoff/pending`).
+- The top's full sign-off run on its final layout (commit 6ccb685) had
+  not finished when this README was written, so the top's timing, power and
+  levels figures are open.
+- Flat timing across both levels (`make flat-top`) needs that run's
+  parasitics and has not yet run on the routed top.
 - One mutant survives the testbench: the partition drain's held copy of the
   last vertex block (`mop_drain.sv`, `last_word_block`) stuck loading. The
   fill counts it copies never change during a drain, so no legal input
