@@ -18,9 +18,9 @@ west edge, the 1,199 pins on the east edge.*
 RTL freeze (partitions 139 x 180 um, an 80 um spine, a die of 358.02 x
 364.5 um) and routed to GDS. The partition's full sign-off run gives SIGNOFF
 PASS (commit 1dac290). The top routes with no detailed-route marker, and on
-its rebuilt supply grid drc, ir and equivalence pass; its lvs wells item
-fails, and its full run at commit 6ccb685 had not finished when this was
-written (see Open items). The RTL is frozen at commit `11bd72f`
+its rebuilt supply grid drc, ir and equivalence pass. The top's full run at
+commit 6ccb685 fails hold at its ports, port register skew and the lvs
+wells item (see Open items). The RTL is frozen at commit `11bd72f`
 (`doc/plan.rst`, RTL freeze).
 
 ![Routed top mop_top](doc/images/mop_top.png)
@@ -35,7 +35,7 @@ estimates.
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition, routed and extracted | 943 ps at SS, hold at FF | setup +30.3 ps, hold +11.0 ps, every mode | `runs/part-outline-139.rst` |
-| Core clock, top | 943 ps at SS, hold at FF | slack check passed in every mode and corner on the first routed top (before the grid rebuild); final figures open | `runs/top-spine-80.rst` |
+| Core clock, top | 943 ps at SS, hold at FF | setup met in every mode; hold -8.3 ps at FF in func (225 lane-write inputs), port register skew 64.5 ps against 47.15 ps | `signoff/pending` (full run, commit 6ccb685) |
 | Sustained rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` |
 | End of workgroup to first row, idle packer | 17 or 18 edges | 18 | bench `test=workload` |
 | Lane write to staging, every partition | at most 8 edges | 6 | `make test-probe` |
@@ -97,9 +97,10 @@ project's own misses under keys without a colon.
 - The top's lvs check reports 1,168 n-wells without a tap inside the
   partitions, although the partition's own run passes the same check on
   the same GDS. The cause is not found (`signoff/pending`).
-- The top's full sign-off run on its final layout (commit 6ccb685) had
-  not finished when this README was written, so the top's timing, power and
-  levels figures are open.
+- The top's full sign-off run on its final layout (commit 6ccb685) misses
+  hold at the lane-write inputs (-8.3 ps at FF), in shift (-20.7 ps, and
+  -256.8 ps output hold on `apb_prdata`), and the port register skew
+  (64.5 ps against 47.15 ps at SS). An ECO round on the routed top is next.
 - Flat timing across both levels (`make flat-top`) needs that run's
   parasitics and has not yet run on the routed top.
 - One mutant survives the testbench: the partition drain's held copy of the
