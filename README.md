@@ -101,8 +101,10 @@ project's own misses under keys without a colon.
   hold at the lane-write inputs (-8.3 ps at FF), in shift (-20.7 ps, and
   -256.8 ps output hold on `apb_prdata`), and the port register skew
   (64.5 ps against 47.15 ps at SS). An ECO round on the routed top is next.
-- Flat timing across both levels (`make flat-top`) needs that run's
-  parasitics and has not yet run on the routed top.
+- Flat timing across both levels (`make flat-top`) now runs on both
+  levels' routed netlists and extracted parasitics and fails in every mode:
+  func setup -63.6 ps and hold -55.3 ps at SS, shift hold -308.1 ps, and
+  948 top drivers without parasitics (`signoff/pending`, top-flat-timing).
 - One mutant survives the testbench: the partition drain's held copy of the
   last vertex block (`mop_drain.sv`, `last_word_block`) stuck loading. The
   fill counts it copies never change during a drain, so no legal input
