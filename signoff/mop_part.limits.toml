@@ -24,3 +24,7 @@ macro_mw.fakeram_256x128 = 2.5     # each SRAM at full activity
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"            # the outline that 52% utilization gives: 139 x 180 um
+max = 25020

@@ -57,3 +57,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_retire_cycles"     # sustained: cycles between successive full workgroups
 max = 276
+
+[[goal]]
+figure = "die_area_um2"            # the outline that 52% partitions and a 50% spine give: 358.02 x 364.5 um
+max = 130500
