@@ -26,28 +26,20 @@ if {![llength $staging_macro]} { error "mop_part.sdc: no Liberty view of fakeram
 set_timing_derate -early 0.90 -cell_delay $staging_macro
 set_timing_derate -late 1.10 -cell_delay $staging_macro
 
-# Test and BIST selects. The BIST engine's select register u_bist.busy keeps
-# its name through synthesis and layout; its QN pin is the inverted select.
-set bist_select [get_pins -quiet {u_bist.busy$*/QN}]
-if {$mop_part_mode in {func bist} && [llength $bist_select] != 1} {
-  error "mop_part.sdc: the BIST select register u_bist.busy is missing"
-}
+# Test selects. The BIST select (u_bist.busy) is left free in func and bist:
+# it switches in both modes, on the edge that issues the first March write
+# and on the one that hands the macros back, so the select paths into every
+# staging macro are timed in the same cycle.
 switch $mop_part_mode {
   func {
     # Functional mode: scan and test logic off
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    # Functional paths only: the idle engine leaves every staging macro on its
-    # functional address, data and enables.
-    set_case_analysis 1 $bist_select
   }
   bist {
     # Memory BIST at speed: scan and test logic off
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
-    # March C- paths only: the running engine holds every staging macro on the
-    # engine's address, data and enables.
-    set_case_analysis 0 $bist_select
   }
   shift {
     # Scan shift: test mode on and every scan flop shifting
