@@ -1,15 +1,13 @@
 # APB tree delayed to the core tree. In test mode scan_clk drives both roots,
-# and capture paths between the two domains (the bridge's request, address,
-# write data and response) are then timed on one clock: with the APB tree at
-# about a quarter of the core tree's latency, each would need some 300 ps of
-# hold cells. A chain of buffers after the APB clock mux brings the pclk
-# registers' mean arrival to the clk registers' at the fast corner, where
-# hold binds. pclk's own ports follow its mean arrival, and its crossings
-# into clk are bounded without clock latency, so neither moves.
+# and the capture paths between the two domains (the bridge's request,
+# address, write data and response) and the APB ports in shift are then timed
+# on one clock. A chain of buffers right after the APB clock mux, which
+# carries both pclk and scan_clk, brings scan_clk's mean arrival at the pclk
+# registers to its mean at the clk registers, scored by the worse of the slow
+# and fast corners. pclk's own ports follow its mean arrival, and its
+# crossings into clk are bounded without clock latency, so neither moves.
 
 set block [ord::get_db_block]
-set corner fast
-source [file join [file dirname [info script]] clock_taps.tcl]
 
 proc register_pins {clock} {
   set pins {}
@@ -21,29 +19,83 @@ proc register_pins {clock} {
 proc mean_of {pins corner clock} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner $clock }]] / double([llength $pins])}
 }
+
+# Cells that a clock port reaches through buffers alone (the input buffer
+# of scan_clk is a delay cell)
+proc first_cells {port} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set front [list [[$block findBTerm $port] getNet]]
+  while {[llength $front]} {
+    set front [lassign $front net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+        lappend front [[$inst findITerm Y] getNet]
+      } else {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# The APB clock mux: the one cell that both pclk and scan_clk reach
+set pclk_cells [first_cells pclk]
+set scan_cells [first_cells scan_clk]
+set muxes [lmap name [dict keys $pclk_cells] { if {![dict exists $scan_cells $name]} continue; set name }]
+if {[llength $muxes] != 1} {
+  error "apb_clock.tcl: [llength $muxes] cells are fed by both pclk and scan_clk ($muxes), not one"
+}
+set mux [dict get $pclk_cells [lindex $muxes 0]]
+set root [[lindex [lmap t [$mux getITerms] { if {![$t isOutputSignal]} continue; set t }] 0] getNet]
+lassign [$mux getLocation] mux_x mux_y
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+puts "APB clock: mux [$mux getName], root net [$root getName]"
+
 set core_pins [register_pins clk]
 set apb_pins [register_pins pclk]
 if {![llength $apb_pins] || ![llength $core_pins]} {
   error "apb_clock.tcl: no clk or pclk registers"
 }
-set core_mean [mean_of $core_pins $corner clk]
 
-# The APB root: the net after the mux that pclk enters
-set mux [[lindex [lmap t [[[$block findBTerm pclk] getNet] getITerms] { if {![$t isInputSignal]} continue; set t }] 0] getInst]
-set root [[lindex [lmap t [$mux getITerms] { if {![$t isOutputSignal]} continue; set t }] 0] getNet]
-lassign [$mux getLocation] mux_x mux_y
-set dbu [$block getDbUnitsPerMicron]
-set location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu)}]]
+# Offset of the APB registers from the core registers under scan_clk, at
+# each corner, and its worse magnitude
+proc apb_offset {apb_pins core_pins} {
+  set offsets {}
+  foreach corner {slow fast} {
+    lappend offsets [expr {[mean_of $apb_pins $corner scan_clk] - [mean_of $core_pins $corner scan_clk]}]
+  }
+  return $offsets
+}
+proc score {offsets} { tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }] }
 
-set apb_mean [mean_of $apb_pins $corner pclk]
-set before $apb_mean
+set before [apb_offset $apb_pins $core_pins]
+set offsets $before
 set added 0
-while {$apb_mean < $core_mean - 10 && $added < 40} {
+while {$added < 40} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$root getName] -location $location \
     -buffer_name apb_clock_delay -net_name apb_clock_delay
-  incr added
   estimate_parasitics -placement
-  set apb_mean [mean_of $apb_pins $corner pclk]
+  set trial [apb_offset $apb_pins $core_pins]
+  if {[score $trial] >= [score $offsets]} {
+    # One buffer too many: take it out again
+    set buffer [lindex [lmap t [$root getITerms] { if {![$t isInputSignal]} continue; $t getInst }] 0]
+    set output [[$buffer findITerm Y] getNet]
+    foreach term [$output getITerms] {
+      if {[$term getInst] eq $buffer} continue
+      $term disconnect
+      $term connect $root
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
+  set offsets $trial
+  incr added
 }
-puts [format "APB clock: %d buffers, pclk registers from %.1f to %.1f ps, clk registers at %.1f ps (%s)" \
-  $added $before $apb_mean $core_mean $corner]
+puts [format "APB clock: %d buffers, scan_clk at the pclk registers from %+.1f / %+.1f to %+.1f / %+.1f ps of the clk registers (slow / fast)" \
+  $added {*}$before {*}$offsets]

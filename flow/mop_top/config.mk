@@ -55,14 +55,16 @@ export TNS_END_PERCENT = 100
 # BUFx12 on M5's resistance, balanced against the partitions' own insertion
 # delay from their Liberty views. The ring macros' clock pins are held off
 # the tree and rejoined early (clock.tcl, sram_clock.tcl); after the tree the
-# APB tree is delayed to the core tree's latency and late clock gates move
-# up the tree (post_cts.tcl).
+# APB tree is delayed to the core tree's latency under scan_clk and clock
+# gates off the mean move along the tree (post_cts.tcl).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export SRAM_CLOCK_LEAD = 50
-export GATE_CLOCK_LEAD = 10
+# Port registers are to stay within 5% of the period of the mean arrival; tree
+# edits keep them within 40 ps on estimated wires, as routing moves them further.
+export PORT_WINDOW = 40
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1

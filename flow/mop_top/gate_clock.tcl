@@ -1,16 +1,17 @@
-# Clock gates whose registers come late. The tree builder balances a gated
-# branch against the free ones only coarsely, and a gated port register that
-# is clocked after the mean arrival needs hold cells on every bit (the input
-# register behind its gate took about seven a bit). Each gate's clock input
-# moves to the tree net that brings its registers nearest GATE_CLOCK_LEAD ps
-# before the mean arrival of all registers, judged at the fast corner, where
-# hold binds.
+# Clock gates whose registers sit off the mean. The tree builder balances a
+# gated branch against the free ones only coarsely. Each gate with 16 or more
+# registers may move its clock input to the tree net that brings its
+# registers nearest the mean arrival of all registers, scored by the worse of
+# the slow and fast corners. A move stands only if it improves that score
+# and keeps every port register behind the gate within PORT_WINDOW ps of the
+# mean at both corners. Gates of output port registers stay on their leaves,
+# where an early move would eat the outputs' hold.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set corner fast
-source [file join [file dirname [info script]] clock_taps.tcl]
-set taps [clock_taps $corner]
+set corners {slow fast}
+set window $::env(PORT_WINDOW)
+set taps [clock_taps fast]
 
 # Registers behind a gate, through the buffers of its own branch
 proc gated_registers {gate} {
@@ -34,26 +35,70 @@ proc mean_arrival {pins corner} {
   expr {[tcl::mathop::+ {*}[lmap pin $pins { clock_arrival $pin $corner }]] / double([llength $pins])}
 }
 
+# Port registers: one step from an input port or to an output port
+proc port_register_names {ports direction} {
+  set names [dict create]
+  foreach port [get_ports $ports] {
+    if {$direction eq "in"} {
+      set ends [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set ends [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $ends {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} continue
+      dict set names [get_full_name $cell] 1
+    }
+  }
+  return $names
+}
+set input_registers [port_register_names {lw_* ro_credit} in]
+set output_registers [port_register_names {lw_ready[*] ro_*} out]
+
 set all_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
-  if {[string match */CLK [get_full_name $pin]]} { lappend all_registers $pin }
+  if {[string match */CLK [get_full_name $pin]] && ![[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+    lappend all_registers $pin
+  }
 }
-set mean [mean_arrival $all_registers $corner]
-set target [expr {$mean - $::env(GATE_CLOCK_LEAD)}]
-puts [format "Gate clock: mean register arrival %.1f ps (%s), gated registers aimed at %.1f ps" $mean $corner $target]
+set means [lmap corner $corners { mean_arrival $all_registers $corner }]
+puts [format "Gate clock: mean register arrival %.1f / %.1f ps (slow / fast)" {*}$means]
+
+# Offsets of a gate's registers from the mean at each corner: the worse
+# corner's mean offset, and the worst port register's
+proc offsets {registers ports corners means} {
+  set worst_mean 0
+  set worst_port 0
+  foreach corner $corners mean $means {
+    set values [lmap pin $registers { clock_arrival $pin $corner }]
+    set group [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    set worst_mean [expr {max($worst_mean, abs($group - $mean))}]
+    foreach pin $registers value $values {
+      if {[dict exists $ports [get_full_name [get_cells -of_objects $pin]]]} {
+        set worst_port [expr {max($worst_port, abs($value - $mean))}]
+      }
+    }
+  }
+  list $worst_mean $worst_port
+}
 
 set moved 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
   set registers [gated_registers $gate]
   if {[llength $registers] < 16} continue
-  set before [mean_arrival $registers $corner]
-  if {$before - $target < 5} continue
+  set names [lmap pin $registers { get_full_name [get_cells -of_objects $pin] }]
+  if {[llength [lmap name $names { if {![dict exists $output_registers $name]} continue; set name }]]} {
+    puts "Gate clock: [$gate getName] drives output port registers and stays"
+    continue
+  }
+  set before [offsets $registers $input_registers $corners $means]
+  if {[lindex $before 0] < 5} continue
 
   set clock_pin [$gate findITerm CLK]
   set old_net [$clock_pin getNet]
-  set gate_arrival [clock_arrival [get_pins "[$gate getName]/CLK"] $corner]
-  set wanted [expr {$gate_arrival - ($before - $target)}]
+  set fast_now [mean_arrival $registers fast]
+  set wanted [expr {[clock_arrival [get_pins "[$gate getName]/CLK"] fast] - ($fast_now - [lindex $means 1])}]
   lassign [$gate getLocation] gate_x gate_y
   set ranked {}
   foreach tap $taps {
@@ -62,21 +107,21 @@ foreach gate [$block getInsts] {
     set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
     lappend ranked [list [expr {abs($arrival - $wanted) + 0.2 * $distance}] $net]
   }
-  set best [list $before [$old_net getName]]
+  set best [list {*}$before [$old_net getName]]
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
     lassign $candidate cost net
     $clock_pin disconnect
     $clock_pin connect [$block findNet $net]
     estimate_parasitics -placement
-    set after [mean_arrival $registers $corner]
-    if {abs($after - $target) < abs([lindex $best 0] - $target)} { set best [list $after $net] }
+    lassign [offsets $registers $input_registers $corners $means] worst_mean worst_port
+    if {$worst_port <= $window && $worst_mean < [lindex $best 0]} { set best [list $worst_mean $worst_port $net] }
   }
-  lassign $best after net
+  lassign $best worst_mean worst_port net
   $clock_pin disconnect
   $clock_pin connect [$block findNet $net]
   if {$net ne [$old_net getName]} { incr moved }
-  puts [format "Gate clock: %s, %d registers from %.1f to %.1f ps, clock from %s" \
-    [$gate getName] [llength $registers] $before $after $net]
+  puts [format "Gate clock: %s, %d registers, worst corner %.1f ps off the mean before, %.1f after (port registers %.1f), clock from %s" \
+    [$gate getName] [llength $registers] [lindex $before 0] $worst_mean $worst_port $net]
 }
 estimate_parasitics -placement
 puts "Gate clock: $moved clock gates moved"

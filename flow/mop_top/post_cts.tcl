@@ -1,11 +1,16 @@
-# After the tree: port budgets against it, the ring macros' early clocks,
-# then setup and hold repair
+# After the tree: the tree edits on the clocks alone, then the port budgets
+# against the finished tree, then setup and hold repair
 global clock_tree_built
 set clock_tree_built 1
-uplevel #0 [list source $::env(MOP_TOP_SDC)]
+set constraints [file dirname $::env(MOP_TOP_SDC)]
+uplevel #0 [list source $constraints/clocks.sdc]
+uplevel #0 [list source $constraints/test_clock.sdc]
+uplevel #0 [list source $constraints/electrical.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Tree edits
+source [file join [file dirname [info script]] ../common/macro_clock.tcl]
 source [file join [file dirname [info script]] apb_clock.tcl]
 source [file join [file dirname [info script]] gate_clock.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]
@@ -23,6 +28,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Scan chains by clock leaf
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# The port budgets' reference pin is picked when the constraints are read,
+# so they are read once the tree is final.
+uplevel #0 [list source $::env(MOP_TOP_SDC)]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
