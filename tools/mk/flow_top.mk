@@ -50,7 +50,11 @@ TOP_ORFS_MAKE = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURD
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
   LAYOUT_TOOL_TCL=$(TOP_TOOL_TCL) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
-TOP_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+# The weak xp cells stay out of layout, but the HB delay cells are free, so
+# that hold repair pads a port path with one delay cell where it would take
+# three or four buffers.
+TOP_XP_CELLS := A2O1A1*xp* AO*xp* HAxp* INVxp* MAJIxp* NAND*xp* NOR*xp* O2A1O1*xp* OA*xp* XNOR*xp* XOR*xp*
+TOP_FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) ICG* DFFHQx4*
 TOP_STAGE_RUN = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW=flow/mop_top PROJECT=$(CURDIR) \
   PLATFORM_DIR=$(ASAP7) SLOW_LIBS="$(TOP_SLOW_LIBS)" $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init
 
