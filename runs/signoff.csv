@@ -5,11 +5,11 @@ mop_part,cell_area_um2,7158.07
 mop_part,core_area_um2,16670.9
 mop_part,die_area_um2,25020
 mop_part,excepted_endpoints,0
-mop_part,exceptions,8
+mop_part,exceptions,6
 mop_part,hold_slack_ns,0.011017
 mop_part,period_ns,0.943
 mop_part,power_mw,31.3437
 mop_part,setup_slack_ns,0.030268
 mop_part,synth_cells,28804
-mop_part,timed_endpoints,77866
+mop_part,timed_endpoints,77870
 mop_part,wire_length_um,416334
