@@ -252,7 +252,7 @@ PART_PICTURE ?= doc/images/mop_part.png
 .PHONY: picture-part
 picture-part:
 	@mkdir -p $(dir $(PART_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_FINAL)/mop_part.def \
-	  PICTURE_OUT=$(abspath $(PART_PICTURE)) $(PART_RUN) openroad -no_init -exit flow/common/picture.tcl \
-	  > $(PART_OUT)/picture.log 2>&1 || { tail -20 $(PART_OUT)/picture.log; exit 1; }
+	PICTURE_LEFS="$(PART_LEFS)" PICTURE_DEF=$(PART_FINAL)/mop_part.def PICTURE_OUT=$(abspath $(PART_PICTURE)) \
+	  timeout 300 $(PART_RUN) python3 flow/common/picture.py > $(PART_OUT)/picture.log 2>&1 \
+	  || { tail -20 $(PART_OUT)/picture.log; exit 1; }
 	@ls -l $(PART_PICTURE)

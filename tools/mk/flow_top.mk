@@ -72,7 +72,7 @@ flow-top: $(TOP_BUILD)/synth/mop_top.v
 	$(MAKE) --no-print-directory top-reports; exit $$status
 
 # Placed timing by mode, the DEFs, the wires crossing the spine's mid-height
-# and the congestion picture of the first global route
+# of the first global route
 .PHONY: top-reports
 top-reports:
 	grt=$$(ls $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt-failed.odb 2>/dev/null | head -1); \
@@ -86,10 +86,7 @@ top-reports:
 	  grep -A3 "^mode" $(TOP_REPORTS)/timing_3_place_$$mode.log; \
 	done; \
 	STAGE=$$(basename $$grt .odb) $(TOP_STAGE_RUN) flow/mop_top/spine_crossings.tcl 2>&1 \
-	  | grep -v 'generated-by\|^read' | tee $(TOP_REPORTS)/spine_crossings.txt; \
-	STAGE=$$(basename $$grt .odb) RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) LEFS="$(TOP_LEFS)" \
-	  QT_QPA_PLATFORM=offscreen timeout 300 $(TOP_PIN) openroad -gui -no_init flow/mop_top/congestion_picture.tcl \
-	  > $(TOP_LOGS)/picture.log 2>&1 || { tail -20 $(TOP_LOGS)/picture.log; exit 1; }
+	  | grep -v 'generated-by\|^read' | tee $(TOP_REPORTS)/spine_crossings.txt
 
 # Clock tree through detailed routing, fill and the final stage, whose GDS
 # holds the partitions' own GDS, then the final files where the sign-off
