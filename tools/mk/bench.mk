@@ -1,4 +1,4 @@
-# Top-level testbench: every run of tb/runs.txt in the simulator and in Verilator
+# Top-level testbench: every run of tests/cases/runs.txt in the simulator and in Verilator
 
 BENCH_BUILD := build/tb
 BENCH_TOP := mop_tb
@@ -8,7 +8,7 @@ BENCH_CELLS := $(if $(shell grep -l "module ICGx1_ASAP7_75t_R" tests/models/*.sv
 BENCH_MODELS := $(sort $(wildcard tests/models/*.sv)) $(BENCH_CELLS)
 BENCH_TB := tb/mop_model.sv tb/mop_stimulus.sv tb/mop_tb.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
-BENCH_RUNS := tb/runs.txt
+BENCH_RUNS := tests/cases/runs.txt
 BENCH_PERIOD ?= 0.943
 BENCH_CPUS ?= 0-3
 BENCH_RANDOM_STARTS ?= 1 2 3

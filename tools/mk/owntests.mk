@@ -42,7 +42,7 @@ test-bist-top:
 	  $(OWN_RTL) $(OWN_MODELS) tests/bist/mop_bist_top_tb.sv > $(OWN_BUILD)/bist/verilated.build.log 2>&1 \
 	  || { echo "test-bist-top: build failed, see $(OWN_BUILD)/bist/verilated.build.log"; exit 1; }
 	@misses=""; \
-	grep -v '^#' tests/bist/faults.txt | grep -v '^ *$$' > $(OWN_BUILD)/bist/faults.list; \
+	grep -v '^#' tests/cases/faults.txt | grep -v '^ *$$' > $(OWN_BUILD)/bist/faults.list; \
 	echo "clean" >> $(OWN_BUILD)/bist/faults.list; \
 	while read -r name macro addr bit value flag; do \
 	  if [ "$$name" = clean ]; then \
