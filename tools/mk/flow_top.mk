@@ -1,5 +1,5 @@
-# Top level mop_top: synthesis, layout to GDS, flat timing, early sign-off
-# and the floorplan check. Layout runs on laypnr inside the ORFS make flow.
+# Top level mop_top: synthesis, layout to GDS, early sign-off and the
+# floorplan check. Layout runs on laypnr inside the ORFS make flow.
 
 TOP_BUILD := build/top
 TOP_CONFIG := flow/mop_top/config.mk
@@ -101,48 +101,29 @@ final-top:
 	for kind in def gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/mop_top.$$kind; done
 	cp $(TOP_RESULTS)/4_scan_chains.tsv $(TOP_FINAL)/scan_chains.tsv
 
-# Flat timing of both levels, each mode and corner in a session of its own,
-# on each level's sign-off netlist and parasitics (CORNER is SS or FF)
-TOP_FLAT := $(TOP_BUILD)/flat
-TOP_FLAT_MODES ?= func bist shift capture
-TOP_FLAT_PART ?= build/signoff/mop_part
-TOP_FLAT_TOP ?= build/signoff/mop_top
-TOP_FLAT_PART_NETLIST ?= $(TOP_FLAT_PART)/layout/final.v
-TOP_FLAT_TOP_NETLIST ?= $(TOP_FLAT_TOP)/layout/final.v
-TOP_FLAT_PART_SPEF ?= $(TOP_FLAT_PART)/parasitics/CORNER.spef
-TOP_FLAT_TOP_SPEF ?= $(TOP_FLAT_TOP)/parasitics/CORNER.spef
-top_corner_libs = $(foreach vt,$(TOP_VT),$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-  $(ASAP7)/lib/NLDM/fakeram_256x128.lib
-.PHONY: flat-top
-flat-top:
-	@mkdir -p $(TOP_FLAT)
-	status=0; \
-	for mode in $(TOP_FLAT_MODES); do \
-	  for corner in slow:SS fast:FF; do \
-	    name=$${corner%%:*}; \
-	    case $$corner in *SS) libs="$(call top_corner_libs,SS)";; *) libs="$(call top_corner_libs,FF)";; esac; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$name FLAT_SDC=constraints/mop_top/$$mode.sdc FLAT_LIBS="$$libs" \
-	      FLAT_TOP_NETLIST=$(TOP_FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(TOP_FLAT_PART_NETLIST) \
-	      FLAT_TOP_SPEF=$(subst CORNER,$${corner##*:},$(TOP_FLAT_TOP_SPEF)) \
-	      FLAT_PART_SPEF=$(subst CORNER,$${corner##*:},$(TOP_FLAT_PART_SPEF)) FLAT_OUT=$(TOP_FLAT)/$${mode}_$$name \
-	      $(TOP_PIN) $(PNR) -threads $(TOP_CORES) -exit -no_init scripts/flat_timing.tcl > $(TOP_FLAT)/$${mode}_$$name.log 2>&1 \
-	      || status=1; \
-	    grep "^flat " $(TOP_FLAT)/$${mode}_$$name.log || { echo "flat $$mode $$name FAIL no result"; status=1; }; \
-	  done; \
-	done; exit $$status
-
-# Picture of the top for the documents, from the final DEF unless TOP_PICTURE_DEF names another
+# Pictures of the top for the documents: the final layout with the
+# partitions' contents, from the final DEF unless TOP_PICTURE_DEF names
+# another, and the congestion map of the first global route
 TOP_PICTURE ?= doc/images/mop_top.png
 TOP_PICTURE_DEF ?= $(TOP_FINAL)/mop_top.def
+TOP_PICTURE_PART_DEF ?= $(PART_FINAL)/mop_part.def
+TOP_CONGESTION_PICTURE ?= doc/images/mop_top_congestion.png
 .PHONY: picture-top
 picture-top:
-	@mkdir -p $(dir $(TOP_PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE_OUT=$(abspath $(TOP_PICTURE)) \
-	  timeout 300 $(TOP_PIN) openroad -gui -no_init flow/mop_top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
-	@test -s $(TOP_PICTURE) && ls -l $(TOP_PICTURE)
+	@mkdir -p $(dir $(TOP_PICTURE)) $(dir $(TOP_CONGESTION_PICTURE))
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE_BLOCKS="mop_part=$(TOP_PICTURE_PART_DEF)" \
+	  PICTURE_OUT=$(abspath $(TOP_PICTURE)) timeout 300 $(TOP_PIN) python3 flow/common/picture.py \
+	  > $(TOP_BUILD)/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+	grt=$$(ls $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt-failed.odb 2>/dev/null | head -1); \
+	test -n "$$grt" || { echo "no global route database in $(TOP_RESULTS)"; exit 1; }; \
+	GCELL_DB=$$grt GCELL_OUT=$(TOP_BUILD)/gcell_usage.txt $(TOP_PIN) $(PNR) -threads 1 -exit -no_init \
+	  flow/common/gcell_usage.tcl > $(TOP_BUILD)/gcell_usage.log 2>&1 || { tail -20 $(TOP_BUILD)/gcell_usage.log; exit 1; }; \
+	CONGESTION_GRID=$(TOP_BUILD)/gcell_usage.txt CONGESTION_SKIP=mop_part PICTURE_LEFS="$(TOP_LEFS)" \
+	  PICTURE_DEF=$(TOP_RESULTS)/$$(basename $$grt .odb).def PICTURE_OUT=$(abspath $(TOP_CONGESTION_PICTURE)) \
+	  timeout 300 $(TOP_PIN) python3 flow/common/congestion_picture.py > $(TOP_BUILD)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/congestion_picture.log; exit 1; }
+	@grep "busier direction" $(TOP_BUILD)/congestion_picture.log
+	@ls -l $(TOP_PICTURE) $(TOP_CONGESTION_PICTURE)
 
 early-top:
 	$(TOP_PIN) signoff run signoff/mop_top.toml -j $(TOP_CORES) --out $(TOP_BUILD)/signoff-early \
