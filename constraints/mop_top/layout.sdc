@@ -12,3 +12,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 source [file join [file dirname [info script]] electrical.sdc]
 source [file join [file dirname [info script]] core_ports.sdc]
+
+# The test modes' port budgets too, once the tree is built: hold repair then
+# pads a port path for scan_clk only as far as the functional setup allows.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set test_port_option -add_delay
+  source [file join [file dirname [info script]] test_ports.sdc]
+}

@@ -13,22 +13,7 @@ set_case_analysis 0 [get_ports {clk pclk}]
 
 source [file join [file dirname [info script]] electrical.sdc]
 
-source /opt/signoff/sdc.tcl
-set test_edge [at_mean_arrival scan_clk]
-
-# Scan chains, south edge
-set_input_delay {*}$test_edge -max 4000 [get_ports {scan_in[*]}]
-set_input_delay {*}$test_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$test_edge -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$test_edge -min 0 [get_ports {scan_out[*]}]
-
-# Functional ports reach chain flops only, at 40% of the test period each way
-set other_inputs [get_ports {lw_valid lw_slot[*] lw_prim lw_word[*] lw_eow lw_mask[*] lw_data[*] ro_credit apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
-set other_outputs [get_ports {lw_ready[*] ro_valid ro_data[*] ro_prim ro_word[*] ro_count[*] ro_last ro_credit_ready apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay {*}$test_edge -max 4000 $other_inputs
-set_input_delay {*}$test_edge -min 0 $other_inputs
-set_output_delay {*}$test_edge -max 4000 $other_outputs
-set_output_delay {*}$test_edge -min 0 $other_outputs
+source [file join [file dirname [info script]] test_ports.sdc]
 
 # Raw resets
 # The handshake outputs are also forced low by the raw rst_n pin. The gate

@@ -1,0 +1,37 @@
+# ECO round on the routed top: hold, then setup, at SS, TT and FF on
+# extracted parasitics, routed incrementally
+
+define_corners SS TT FF
+foreach corner {SS TT FF} {
+  foreach library $::env(ECO_LIBS_$corner) { read_liberty -corner $corner $library }
+}
+read_db $::env(ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TOP_FLOW)/final.tcl
+foreach corner {SS TT FF} { read_spef -corner $corner $::env(ECO_SPEF) }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {SS TT FF} { read_spef -corner $corner $::env(ECO_SPEF) }
+set_dont_use $::env(ECO_DONT_USE)
+
+puts "ECO before"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# Cells already placed stay put; only new and resized cells move
+remove_fillers
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+
+puts "ECO after"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUT)
+write_def [file rootname $::env(ECO_OUT)].def
