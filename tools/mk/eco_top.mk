@@ -70,8 +70,8 @@ eco-top:
 	  round=$$next; \
 	done; \
 	cp $(TOP_ECO)/round$$round.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 eco-check-top:

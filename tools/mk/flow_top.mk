@@ -89,8 +89,8 @@ top-reports:
 	  | grep -v 'generated-by\|^read' | tee $(TOP_REPORTS)/spine_crossings.txt
 
 # Clock tree through detailed routing, fill and the final stage, whose GDS
-# holds the partitions' own GDS, then the final files where the sign-off
-# configuration reads them
+# holds the partitions' own GDS. After the ECO rounds (mk/eco_top.mk) the
+# final files go where the sign-off configuration reads them.
 TOP_FINAL := $(TOP_BUILD)/final
 .PHONY: route-top final-top
 route-top: flow-top
@@ -98,7 +98,7 @@ route-top: flow-top
 
 final-top:
 	@mkdir -p $(TOP_FINAL)
-	for kind in def gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/mop_top.$$kind; done
+	for kind in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_FINAL)/mop_top.$$kind; done
 	cp $(TOP_RESULTS)/4_scan_chains.tsv $(TOP_FINAL)/scan_chains.tsv
 
 # Pictures of the top for the documents: the final layout with the
