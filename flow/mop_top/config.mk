@@ -78,7 +78,10 @@ export GRT_HOLD_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 
 # Final stage: the GDS takes the partitions' own, and M8 and M9 get the
-# extraction rules' resistance for the drop analysis
-PART_GDS ?= $(PROJECT)/build/part/final/mop_part.gds
+# extraction rules' resistance for the drop analysis. The merge reads the
+# kit's cells before the partition's GDS and would add the partition's copy
+# of each kit cell into it, so the partition's GDS comes with the kit's cells
+# left as references (scripts/strip_library_cells.py).
+PART_GDS ?= $(TOP_BUILD)/part_gds/mop_part.gds
 export ADDITIONAL_GDS = $(PART_GDS)
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
