@@ -92,8 +92,14 @@ top-reports:
 # holds the partitions' own GDS. After the ECO rounds (mk/eco_top.mk) the
 # final files go where the sign-off configuration reads them.
 TOP_FINAL := $(TOP_BUILD)/final
+TOP_PART_GDS := $(TOP_BUILD)/part_gds/mop_part.gds
+$(TOP_PART_GDS): build/part/final/mop_part.gds scripts/strip_library_cells.py
+	@mkdir -p $(@D)
+	$(TOP_PIN) $(PYTHON_EXE) scripts/strip_library_cells.py $< $@ \
+	  --library $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 .PHONY: route-top final-top
-route-top: flow-top
+route-top: flow-top $(TOP_PART_GDS)
+eco-top: $(TOP_PART_GDS)
 	$(TOP_ORFS_MAKE) $(CURDIR)/$(TOP_RESULTS)/6_final.gds
 
 final-top:
