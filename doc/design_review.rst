@@ -6,7 +6,9 @@ requirements and working concrete cases through it. Each finding below was
 shown with a failing case. The plan and the specification carry the fix, and
 the last column names the test or run that covers it. Findings DR-1 to DR-12
 come from the first reading. R2-1 to R2-4 come from a second reading of the
-plan, and each held for the plan as it then stood.
+plan, and each held for the plan as it then stood. R3-1 to R3-5 come from a
+reading of the top's constraints and clock-tree steps at commit ab77171,
+before any of them was run.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +153,69 @@ plan, and each held for the plan as it then stood.
      - ``make flat-top`` (capture set): hold +3.4 ps at SS and +6.5 ps at FF
        on the top's global-route estimate (run ``top-grt-clock-scan``). Open
        until the top is routed and extracted.
+   * - R3-1
+     - The APB delay chain took the first load of the ``pclk`` port's net as
+       the clock mux. Since the port buffer was added, that load is the
+       buffer, so in shift and capture ``scan_clk`` reached the APB
+       registers about 400 ps (slow) before the core registers. This fits
+       the output hold miss on ``apb_prdata`` in shift (-256.8 ps) and the
+       flat shift and capture hold miss (-308.1 ps).
+     - Serious
+     - The mux is found as the one cell that both ``pclk`` and ``scan_clk``
+       reach through buffers, and an error stops the step otherwise. The
+       chain follows its output, and its length is scored by the worse of
+       the slow and fast offsets of ``scan_clk`` at the APB registers from
+       the core registers.
+     - Clock-tree log of the routed top: from -404.2 / -223.0 ps to
+       +8.5 / -15.8 ps (slow / fast). The remaining fast offset is paid by
+       hold cells on 9 capture paths. Top sign-off and ECO check, shift and
+       capture (``runs/top-clock-eco.rst``).
+   * - R3-2
+     - ``func`` and ``bist`` at both levels, and the flat script, held the
+       BIST engine's ``busy`` register constant, although it switches in
+       both modes. The select paths into all 24 macros, the start gating and
+       ``bist_busy`` went untimed, a false path inside one clock with no
+       proof.
+     - Serious
+     - No case analysis on ``busy``: both modes time the select free, as the
+       layout constraints always did.
+     - Partition sign-off with the select free: SIGNOFF PASS, setup
+       +30.3 ps, hold +11.0 ps (``runs/signoff.csv``). Top sign-off and
+       ``make flat-top``.
+   * - R3-3
+     - The gate-clock step moved each gate with 16 or more late registers up
+       the tree, aimed 10 ps early and judged at the fast corner alone.
+       ``u_ring_read.ro_data[182]`` arrived at 616.6 ps against a mean of
+       681.1 ps at SS, and 792 of 1,089 port registers lay outside 47.15 ps.
+     - Serious
+     - Gates are aimed at the mean and scored by the worse of the slow and
+       fast corners. A move must keep every port register behind the gate
+       within 40 ps of the mean at both, and the ring output gate stays on
+       its leaf.
+     - ``scripts/clock_groups.tcl`` on the routed top: core port registers
+       within 23.5, 24.0 and 23.0 ps of the mean at SS, TT and FF. The
+       sign-off command's clocks check (``runs/top-clock-eco.rst``).
+   * - R3-4
+     - The post-tree step read the constraints, whose port budgets pick
+       their reference pin when read, before the APB, gate and SRAM clock
+       edits changed the tree, so repair kept a stale reference.
+     - Minor
+     - The tree edits run on the clocks alone. The full constraints are read
+       once, after the edits and just before repair, and the ECO stage reads
+       each mode's constraints again on every routed database. Measured on
+       the old flow's log, the one gate move shifted the fast mean by
+       534 x 14.6 / 3,455 = 2.3 ps, so the stale pin explains about 2 ps of
+       the 8.3 ps lane-write hold miss. The rest came from the registers
+       themselves (R3-3).
+     - Clock-tree log and the ECO check of every mode and corner
+       (``runs/top-clock-eco.rst``).
+   * - R3-5
+     - The flat script read the SPEFs before the constraints' loads, counted
+       the partitions' 49,104 registers into the mean arrival (623.7 ps at
+       SS against the top's 682.8 ps), and never timed TT.
+     - Serious
+     - The SPEFs are read again after the constraints. The partitions' clock
+       inputs are disabled while the constraints are read, so the budgets
+       count from the top's own registers, and TT is timed.
+     - ``make flat-top`` at SS, TT and FF (``runs/flat-timing.rst``): on the
+       old layouts, func setup at SS went from -63.6 ps to +1.5 ps.

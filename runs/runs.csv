@@ -29,3 +29,4 @@ part-outline-138,mop_part,6_final,,,,0,,12932,,part-outline-139.rst
 part-outline-139,mop_part,6_final,30.3,0,11.0,0,0,12844,36563,part-outline-139.rst
 top-spine-80,mop_top,6_final,,,,46,7,,,top-spine-80.rst
 top-spine-80-grid,mop_top,6_final,,,,147,0,14902,28615,top-spine-80.rst
+top-clock-eco,mop_top,6_final,17.3,0,6.8,0,0,3307,25864,top-clock-eco.rst
