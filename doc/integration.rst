@@ -1,0 +1,325 @@
+Integration notes
+=================
+
+The mesh output packer is delivered as one hard macro, ``mop_top``, of
+358.02 x 364.5 um in ASAP7. It holds the spine logic, the ring of eight
+256x128 SRAMs and four placed copies of the partition ``mop_part``, each with
+four staging SRAMs. A cluster places one ``mop_top``, joins its supply to the
+M9 grid, and wires lane writes, APB, scan, clocks and resets on the south
+edge and the ring output and credits on the north edge. What the ports and
+registers do is specified in the Interface specification. This note collects
+what the chip team needs on top of that.
+
+The top is not signed off yet (see Known limits). Its figures below come
+from its full sign-off run at commit 238e301.
+
+Pins
+----
+
+All signal pins lie on M5 and M7, on two edges, within the spine's 80 um
+(x = 140 to 218 um). The south edge holds 1,041 pins and the north edge 526,
+1,567 in all. The source is the LEF abstract ``mop_top.lef`` of the hand-off
+views (``make handoff`` at commit bc5c9dc, ``build/handoff``).
+
+=====  ==========================================  =====  ====================
+Edge   Ports                                       Pins   x (um)
+=====  ==========================================  =====  ====================
+South  ``scan_in[205:0]``, ``scan_out[205:0]``     412    140.0 to 218.0
+South  ``apb_*``                                   81     150.9 to 156.2
+South  ``presetn``                                 1      155.2
+South  ``lw_data[511:0]``                          512    157.5 to 203.1
+South  ``scan_clk``, ``pclk``, ``clk``             3      163.9 to 164.5
+South  ``test_mode``, ``scan_en``                  2      168.5, 180.0
+South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     200.1 to 204.3
+       ``lw_slot``, ``lw_eow``, ``lw_prim``,
+       ``lw_word``, ``rst_n``
+North  ``ro_data[511:0]``                          512    149.1 to 209.1
+North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     148.0 to 150.7
+       ``ro_last``, ``ro_credit``
+North  ``ro_valid``, ``ro_credit_ready``           2      168.3, 168.4
+=====  ==========================================  =====  ====================
+
+The LEF gives every pin's exact shape. It blocks every metal layer, M1 to
+M9, over the whole macro, so the chip routes no signal across it.
+
+Clocks
+------
+
+========================  ========  ===============  ===============  ===============
+Clock                     Period    Insertion        Insertion        Insertion
+                                    at SS (ps)       at TT (ps)       at FF (ps)
+========================  ========  ===============  ===============  ===============
+``clk``                   943 ps    501 to 761       358 to 554       279 to 436
+``pclk``                  10 ns     644 to 689       440 to 474       324 to 349
+``scan_clk``              10 ns     508 to 785       362 to 569       280 to 447
+========================  ========  ===============  ===============  ===============
+
+The mean arrival at the registers, which the port budgets count from, is
+708.2, 508.8 and 395.8 ps for ``clk``, 677.5, 465.1 and 342.9 ps for
+``pclk``, and 721.6, 516.2 and 400.1 ps for ``scan_clk`` (SS, TT, FF, from
+the top's sign-off run at commit 238e301). The views are those of ``make
+handoff`` at commit bc5c9dc.
+
+``clk`` and ``pclk`` are asynchronous to each other, and the APB bridge
+crosses between them inside the macro. ``scan_clk`` is used only with
+``test_mode`` high, when it drives both clock roots. The insertion delay is
+the Liberty view's ``min_clock_tree_path`` and ``max_clock_tree_path`` at an
+ideal input transition, read from ``mop_top_<corner>.lib`` of the final
+views. The Liberty arcs already count it, so the chip's tree treats the
+macro as one sink at its clock pin with this latency behind it. The port
+budgets below are measured from the mean clock arrival at the port
+registers.
+
+Resets
+------
+
+Both resets are asynchronous at the pins, active low, and synchronized
+inside the macro (two stages each).
+
+=============  ==========================================  ==================
+Reset          Minimum length                              Clock that runs
+=============  ==========================================  ==================
+``rst_n``      8 ``clk`` cycles                            ``clk`` must run
+``presetn``    4 ``pclk`` cycles
+=============  ==========================================  ==================
+
+At power-up both resets are asserted together, and ``rst_n`` must rise no
+earlier than ``presetn`` (Interface specification, Reset). Released the other
+way, the core can sample the APB request register before it is cleared and
+take an access that no master made. After ``rst_n`` rises, ``lw_ready`` first
+reads high at edge 6 or 7 of ``clk``, and a beat presented then is accepted.
+An APB access may start at the ``pclk`` edge after ``presetn`` rises.
+
+``lw_ready``, ``ro_valid`` and ``ro_credit_ready`` are also forced low
+straight from the ``rst_n`` pin, and ``apb_pready`` from the ``presetn`` pin.
+These gate paths are timed within one period of their clock, and the reset
+pins have no hold check.
+
+Credit start-up
+---------------
+
+The packer holds no credits after reset, and a row leaves only against a
+credit. ``ro_credit_ready`` is low from the assertion of ``rst_n`` until the
+credit counter counts. Setup must wait until it samples ``ro_credit_ready``
+high and then return its whole buffer depth, one credit a cycle on
+``ro_credit``. A credit sent while ``ro_credit_ready`` is low is lost. After
+that, setup returns one credit for each row that it frees, and it must free
+rows without waiting for the rest of a workgroup, or the link deadlocks when
+its buffer is smaller than a workgroup (241 rows at most). The count
+saturates at 1023.
+
+Port budgets and constraints
+----------------------------
+
+Each budget is the delay outside the macro, each way, from the mean clock
+arrival at the port registers. The minimum delay outside is 0 for every
+port. The constraints take every input as driven by ``BUFx4_ASAP7_75t_R``
+and every output as loaded with 5 fF.
+
+=============================================  ============  ================
+Ports                                          Modes         Outside, max
+=============================================  ============  ================
+``lw_*``                                       func, bist    380 ps of ``clk``
+``ro_*`` (ring output and ``ro_credit``)       func, bist    470 ps of ``clk``
+``apb_*``                                      func, bist    4 ns of ``pclk``
+``scan_in``, ``scan_out`` 0 to 204             func, bist    283 ps of ``clk``
+``scan_in[205]``, ``scan_out[205]``            func, bist    4 ns of ``pclk``
+``scan_*``, ``lw_*``, ``ro_*``, ``apb_*``      shift         4 ns of
+                                                             ``scan_clk``
+=============================================  ============  ================
+
+The constraints of each mode stand in ``constraints/mop_top`` (``func.sdc``,
+``bist.sdc`` and ``shift.sdc``, which source the shared files beside them).
+The hand-off views carry each mode as one file, ``mop_top_<mode>.sdc``,
+written by the timer after it read the mode's constraints on the routed
+layout. It sources nothing and names a reference register for the port
+budgets in place of the mean clock arrival. At this commit ``func`` and
+``bist`` are the same constraints, because the BIST selects are left free in
+both. Scan capture (``capture.sdc``) is timed in the flat runs but is not one
+of the hand-off modes.
+
+Supply
+------
+
+The macro has one supply, VDD and VSS. Its pins are the M9 straps, 1.6 um
+wide and running north-south at a 20 um pitch for each net (VSS from
+x = 3.2 um, VDD from x = 12.8 um), 18 of each over the full height. The chip
+grid should drop onto every one of them. M8 and M7 shapes also appear in the
+LEF abstract, and they belong to the macro's grid.
+
+The static IR-drop limit of 3% per rail is shared: 2.0% for the top and 1.0%
+inside each partition. Both figures take every SRAM at 2.5 mW and full
+activity, and the top's analysis takes ideal supplies at its 18 M9 straps of
+each net, so any drop in the chip grid comes on top.
+
+=============  ==========  =========  ======================================
+Level          Limit       Drop       Run
+=============  ==========  =========  ======================================
+``mop_part``   1.0%        0.73%      sign-off at commit a2168b9
+                                      (VDD 0.40%, VSS 0.73%)
+``mop_top``    2.0%        1.51%      full sign-off at commit 238e301
+                                      (VDD 1.50%, VSS 1.51%)
+=============  ==========  =========  ======================================
+
+Test
+----
+
+Scan is full scan with muxed scan flops, one clock domain a chain. There are
+206 chains. Chain lengths come from the scan chain tables of the final
+layouts (``build/part/final/scan_chains.tsv`` and
+``build/top/final/scan_chains.tsv``). ASAP7's scan flop has only an inverted
+output, so a chain with an odd number of inversions delivers the complement
+of what was shifted in.
+
+===================  ===========================  ==========  ==========
+Chains               Where                        Flops       Inverted
+===================  ===========================  ==========  ==========
+``48s`` to           partition ``u_part<s>``,     256         no
+``48s + 31``         ``clk``
+``48s + 32`` to      partition ``u_part<s>``,     255         yes
+``48s + 47``         ``clk``
+192 to 201           spine, ``clk``               266         no
+202 to 204           spine, ``clk``               265         yes
+205                  spine, ``pclk`` (APB side)   65          yes
+===================  ===========================  ==========  ==========
+
+For test, ``test_mode`` is held high for the whole session, and ``clk`` and
+``pclk`` are held low, so ``scan_clk`` clocks every flop through the clock
+muxes at both roots. ``scan_en`` high shifts, and every SRAM is disabled
+while it is high. We drive ``scan_in`` and ``scan_en`` and sample
+``scan_out`` at the falling edge of ``scan_clk``, as the scan testbench does.
+A load takes 266 shift cycles, 2.66 us at 100 MHz. For capture, ``scan_en``
+falls, one rising edge of ``scan_clk`` captures the functional inputs of
+every flop on both trees, and ``scan_en`` rises again. The clock gates are
+forced open by ``scan_en`` during shift. Outside test, ``test_mode``,
+``scan_en`` and ``scan_clk`` must be held low.
+
+Memory BIST
+-----------
+
+Five March C- engines (one in each partition and one for the ring) run at the
+core clock and are controlled over APB. The registers are at these
+addresses, and the Interface specification (APB interface and registers)
+gives the rest of the map.
+
+===========  ===============  ====  ==============================================
+Address      Name             Type  Fields
+===========  ===============  ====  ==============================================
+``0x010``    ``BIST_CTRL``    WO    [0] write 1 to request a start
+``0x014``    ``BIST_STATUS``  RO    [0] busy, [1] done, [2] refused, [3] pass
+``0x018``    ``BIST_FAIL``    RO    [4s+m] staging macro ``m`` of ``u_part<s>``,
+                                    [16+4h+k] ring macro of half ``h``, slice
+                                    ``k``
+``0x020``    ``BIST_SIG0``    RO    Signature of ``u_part0``
+``0x024``    ``BIST_SIG1``    RO    Signature of ``u_part1``
+``0x028``    ``BIST_SIG2``    RO    Signature of ``u_part2``
+``0x02C``    ``BIST_SIG3``    RO    Signature of ``u_part3``
+``0x030``    ``BIST_SIG4``    RO    Signature of the ring engine
+===========  ===============  ====  ==============================================
+
+A start goes as follows:
+
+1. Write 1 to ``BIST_CTRL``. All ``lw_ready`` bits fall.
+2. The packer waits 16 edges for its pipelines to empty.
+3. If a slot still holds a workgroup, a grant is in progress or the ring is
+   not empty, the start is refused. ``BIST_STATUS`` reads ``0x4``
+   (refused) and ``lw_ready`` returns. No row is lost or changed. A request
+   while BIST runs is refused the same way.
+4. Otherwise all five engines start and ``busy`` rises. ``lw_ready`` stays
+   low until the last engine finishes. Then ``busy`` falls, ``done`` rises,
+   and ``pass`` is set if no macro failed.
+
+So the producer should be stopped and the ring drained before a start. In
+the BIST testbench a clean run finished within about 5.3 us at 943 ps (it
+polls ``BIST_STATUS`` once a microsecond) and ended with ``BIST_STATUS`` at
+``0xA`` (done and pass) and ``BIST_FAIL`` at 0. The signatures of a clean run
+depend only on the number of reads:
+
+================================  ==============
+Register                          Clean run
+================================  ==============
+``BIST_SIG0`` to ``BIST_SIG3``    ``0x9983F49E``
+``BIST_SIG4``                     ``0x11762F11``
+================================  ==============
+
+These values come from ``make test-bist`` (the clean run) at commit a2168b9,
+and they follow from the signature rule with 1,280 reads for a partition and
+2,560 for the ring. After a run the SRAM contents are undefined and the ring
+is empty.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff``
+(``HANDOFF_DIR``), one folder a level, with a ``MANIFEST`` that names the
+commit, whether the working tree differed from it, and the size and SHA-256
+of every file.
+
+==============================  ==============================================
+File                            Contents
+==============================  ==============================================
+``<level>.gds``                 Final layout. The top's GDS holds the
+                                partitions' own.
+``<level>.lef``                 Abstract: pins, blockages and supply straps
+``<level>_SS.lib``, ``_TT``,    Timing model of one corner, with the level's
+``_FF``                         own clock insertion delay
+``<level>.v``                   Gate-level netlist of the final layout
+``<level>_SS.spef``, ``_TT``,   Extracted parasitics for each corner
+``_FF``
+``<level>_func.sdc``,           Constraints of each mode, one file each
+``_bist``, ``_shift``
+==============================  ==============================================
+
+The netlist and the parasitics are taken from each level's sign-off run,
+which extracts them from the final layout. The target first checks that the
+sign-off run, the final files and the routed database hold the same layout.
+The kit's extraction rules have one corner, so the three SPEF files of a
+level are the same. Each Liberty view is written in a session with that
+corner alone, from the flow's last constraints without ``set_driving_cell``,
+since the model would otherwise count the port driver into every arc. The
+top's view is built on the partition views of the same corner.
+
+``scripts/check_views.py`` then holds each level's views against its
+netlist. The LEF and every Liberty view must have exactly the netlist's
+ports with the same directions, and every SPEF must hold each net of the
+netlist that has a driver and a load, and no other net. The GDS must start
+with a stream header, and each SDC must define a clock and source nothing. A
+missing file, or a line that the script can't read, fails it.
+
+To rebuild the views, the final layouts and both sign-off runs must be
+current (``make signoff`` builds both), and then:
+
+.. code-block:: sh
+
+   make handoff
+   make handoff HANDOFF_DIR=/path/to/release
+
+The whole target takes about two minutes on one core.
+
+Known limits
+------------
+
+- The staging and ring SRAMs have a typical-corner model only, derated by
+  10% at every corner. Every timing figure of the views rests on it and is
+  an estimate.
+- ``write_timing_model`` leaves out path exceptions that have ``-through`` or
+  ``-to``, so the top's Liberty views time the raw reset gate paths to
+  ``lw_ready``, ``ro_valid``, ``ro_credit_ready`` and ``apb_pready`` tighter
+  than the constraints do.
+- The Liberty views are written from the layout constraints, with the test
+  and BIST selects free, so one view covers every mode.
+- One mutant survives the testbench: the partition drain's held copy of the
+  last vertex block (``last_word_block`` in ``mop_drain``) stuck loading. The
+  counts that it copies never change during a drain, so no legal input shows
+  it.
+- The top is not signed off. These rows of ``signoff/pending`` are open:
+
+  ======================  ====================================================
+  Row                     What is open
+  ======================  ====================================================
+  ``mop_top:lvs:wells``   1,168 n-wells reported without a tap inside the
+                          partitions, although the partition's own run passes
+                          the same check on the same GDS
+  ``mop_top:record``      No recorded sign-off run of the top yet
+  ``top-flat-timing``     Flat timing across both levels, see the row
+  ======================  ====================================================
