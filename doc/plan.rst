@@ -120,18 +120,31 @@ brings the partition nearest its estimate: 16, which gave 28,808 cells
 against 29,114 at a width of 8 (run record ``part-rebase-width.rst``). Width 8
 would also need a 512-bit holding register at the ring write in the spine.
 
-==================  ===========  ==========================================
-Level               Synthesized  Run
-==================  ===========  ==========================================
-``mop_part``        28,808       ``part-rebase-width``, 12,272 flip-flops
-spine               13,313       ``top-grt-committed``, 3,520 flip-flops
-total               128,545      4 partitions and the spine, before layout
-==================  ===========  ==========================================
+The measured sizes replace the estimates. The figures come from the
+sign-off runs of commit a2168b9 (partition) and commit 238e301 (top), which
+count placed cells without taps and fill.
 
-The partition is 20% over its estimate and the spine 17% under, so the
-synthesized total is 15% over 112,000. Layout adds repeaters, taps, the
-clock tree and hold cells (37,016 placed cells in the routed partition, run
-``part-signoff-gap``).
+==================  ===========  ========  ===========  ==========================
+Level               Estimate     Synth.    Placed       Hold cells placed
+==================  ===========  ========  ===========  ==========================
+``mop_part``        24,000       28,804    36,563       2,210 (6.0%)
+spine               16,000       13,296    25,864       3,836 (14.8%)
+total               112,000      128,512   172,116      12,676 (7.4%)
+==================  ===========  ========  ===========  ==========================
+
+The partition synthesizes 20% over its estimate, because the rebase width
+of 16 keeps 48 adders and comparators and because every partial row and
+pipeline register stays a flip-flop (12,272 of them). The spine synthesizes
+17% under its estimate, since it holds little logic between its wide registers.
+Layout then adds 27% to the partition and 95% to the spine. In the
+partition these are mostly repeaters on the 512-bit buses and clock-tree
+cells. In the spine they are the repeaters of the long lane and ring wires
+(the spine is 364.5 um tall and only 80 um wide), the clock tree, and hold
+cells. Most spine hold cells sit on the lane-write inputs and on the
+partitions' ``dr_data`` into the ring's write-data register, whose port
+budgets count from the mean clock arrival with no common clock path, so
+the 5% derate on about 400 ps of insertion delay must be padded at FF (run
+``top-clock-eco``).
 
 Floorplan
 ---------
