@@ -9,49 +9,53 @@ a cycle to primitive setup. It is built in ASAP7 at 1.06 GHz (943 ps at SS,
 and four copies of one hardened partition, `mop_part`, with March C- memory
 BIST on all 24 SRAMs and full scan.
 
-![Routed partition mop_part](doc/images/mop_part.png)
-
-*The routed partition (139 x 180 um): the four staging macros against the
-west edge, the 1,199 pins on the east edge.*
-
-**Status: not signed off.** Both levels are built on the outline stated at
-RTL freeze (partitions 139 x 180 um, an 80 um spine, a die of 358.02 x
-364.5 um) and routed to GDS. The partition's full sign-off run gives SIGNOFF
-PASS (commit 1dac290). The top routes with no detailed-route marker, and on
-its rebuilt supply grid drc, ir and equivalence pass. The top's full run at
-commit 6ccb685 fails hold at its ports, port register skew and the lvs
-wells item (see Open items). The RTL is frozen at commit `11bd72f`
-(`doc/plan.rst`, RTL freeze).
-
 ![Routed top mop_top](doc/images/mop_top.png)
+
+*The routed top (358.02 x 364.5 um): four partitions with their placement
+(blue) and clock trees (gold), the east pair mirrored, the eight ring SRAMs
+(green) in the 80 um spine, and the pin edges (red). More pictures are in
+`doc/images/`.*
+
+## Status
+
+**Not signed off.** The partition `mop_part` gives SIGNOFF PASS in its full
+run with the BIST select timed (commit a2168b9, recorded in
+`runs/signoff.csv`). The top `mop_top` now meets setup, hold and the port
+register skew in every mode and corner at sign-off (full run at commit
+238e301), and all its other checks pass but two: lvs reports 1,168 n-wells
+without a tap inside the partitions, whose cause is not found, and the top
+has no recorded run yet. Both rows stand in `signoff/pending`. Release 1.0
+waits on them. The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL
+freeze).
 
 ## Targets and results
 
-Figures come from the run record named in each row, which names its commit,
-or from the named command at this commit.
-Timing figures rest on the kit's typical-only SRAM model, so they are
-estimates.
+Each figure names the run that made it: a commit with its sign-off run
+(`build/signoff_*.log` of that commit), a run record in `runs/`, or a make
+target at the named commit. Timing figures rest on the kit's typical-only
+SRAM model, derated 10%, so they are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition, routed and extracted | 943 ps at SS, hold at FF | setup +30.3 ps, hold +11.0 ps, every mode | `runs/part-outline-139.rst` |
-| Core clock, top | 943 ps at SS, hold at FF | setup met in every mode; hold -8.3 ps at FF in func (225 lane-write inputs), port register skew 64.5 ps against 47.15 ps | `signoff/pending` (full run, commit 6ccb685) |
-| Sustained rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` |
-| End of workgroup to first row, idle packer | 17 or 18 edges | 18 | bench `test=workload` |
+| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +30.3 ps, hold +11.0 ps in func, bist and shift | partition sign-off, commit a2168b9 |
+| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +17.3 ps at SS, hold +6.8 ps at FF, in func, bist and shift | top sign-off, commit 238e301 (`runs/top-clock-eco.rst`) |
+| Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
+| Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | top sign-off and `make eco-top`, commit 238e301 |
+| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 29.4 / 24.9 / 23.0 ps of the mean at SS / TT / FF (window 47.15 ps) | top sign-off, commit 238e301 |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | see `signoff/pending` (top-flat-timing) | `make flat-top` |
+| Utilization | partitions 52%, spine 50% | partition 51.3%, spine 48.3%, routed | `runs/part-outline-139.rst`, `make check-top` at commit 238e301 |
+| Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
+| Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
+| SLVT share | at most 35% | partition 2.3%, spine 20.5% | `make check-part`, `make check-top` at commit 238e301 |
+| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.50%, VSS 1.51%; partition VDD 0.40%, VSS 0.73% | top sign-off 238e301, partition sign-off a2168b9 |
+| Scan chains with clock gating | at most 300 flops a chain | partition 48 of 255 or 256; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed | `make scan-top`, `runs/top-scan-domains.rst` |
+| BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | `make test-bist`: 24 of 24 stuck bits flagged |
 | Lane write to staging, every partition | at most 8 edges | 6 | `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | `make test-probe` |
-| BIST flags a stuck bit in each macro | 24 of 24 | 24 of 24 | `make test-bist` |
-| Partition utilization | 52% | 51.3% routed | `runs/part-outline-139.rst` |
-| Spine utilization | 50% | 49.0% routed | `runs/top-spine-80.rst` |
-| Channels between partitions | at most 12 um | 4.32 um | `runs/top-spine-80.rst` |
-| SLVT share | at most 35% | partition 2.3%, spine 8.5%, routed | `runs/part-outline-139.rst`, `runs/top-spine-80.rst` |
-| Scan chains, one clock domain each | at most 300 flops | partition 48 of 255 or 256, flushed in simulation; spine 13 of 265 or 266 and one APB chain of 65 | `runs/part-route-first.rst`, `runs/top-scan-domains.rst` |
-| Static IR drop | 2.0% top, 1.0% partition | partition 0.62%; top passes on the rebuilt grid | `runs/part-signoff-gap.rst`, `runs/top-spine-80.rst` |
-| Spine congestion, first global route | no overflow | 19 to 661 edges over the derated capacity, all with free tracks; 2,094 nets across mid-height; 0 detailed-route markers | `runs/top-spine-80.rst` |
-| Cells | about 112,000 | 128,545 synthesized (4 x 28,808 + 13,313) | `runs/part-rebase-width.rst`, `runs/top-grt-committed.rst` |
-| Scan shift through every chain of the top | 206 chains | 206 flushed, longest 266 | `make scan-top` |
-| Control outputs known after reset, top netlist | all known | all known | `make reset-top` |
-| Sign-off at both levels | SIGNOFF PASS | partition: SIGNOFF PASS (commit 1dac290); top: lvs wells fails, full run open | `runs/part-outline-139.rst`, `runs/top-spine-80.rst` |
+| Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload`, both sign-off runs |
+| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 172,116: 36,563 a partition (2,210 hold cells, 6.0%), 25,864 spine (3,836 hold cells, 14.8%) | sign-off runs a2168b9 and 238e301; `doc/plan.rst`, Sizes |
+| `die_area_um2` | partition at most 25,020, top at most 130,500 | 25,020 and 130,498 | both sign-off runs |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS; top open on lvs wells and its record | `signoff/pending` |
 
 ## Layout
 
@@ -60,11 +64,11 @@ estimates.
 | `doc/` | Specification (`plan.rst`, `interface.rst`), design review, protocol models |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking top-level testbench and reference model |
-| `tests/` | BIST and latency probe tests, simulation models |
+| `tests/` | BIST, scan and latency probe tests, simulation models, and their inputs in `tests/cases/` |
 | `model/` | Murphi models of the ring, allocator and credits (`make model`) |
-| `constraints/` | SDC by level and mode (`func`, `bist`, `shift`) |
+| `constraints/` | SDC by level and mode (`func`, `bist`, `shift`, and `capture` at the top) |
 | `flow/` | Floorplan, pins, macros, power grid and stage hooks of each level |
-| `scripts/` | The project's own floorplan and scan checks |
+| `scripts/` | The project's own checks: floorplan, clock groups, flat timing, hand-off views |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -83,9 +87,13 @@ package `rumur`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: quick sign-off (lock, design, bench, mutants, coverage), the partition's flow through global placement with equivalence, the early sign-off and the floorplan check, and the top's synthesis and early sign-off. Prints `N passed, N failed`. |
-| `make signoff` | Both levels from a clean checkout to GDS, the sign-off command at each level, flat timing and the project's own tests (outside CI) |
+| `make signoff` | Both levels from a clean checkout to GDS (the top through its ECO stage), the sign-off command at each level, flat timing and the project's own tests (outside CI) |
+| `make eco-top` | ECO rounds on the routed top: extraction, every mode at SS, TT and FF, repair and incremental routing until all meet |
+| `make flat-top` | Flat timing of both levels on their sign-off netlists and parasitics |
+| `make handoff` | The hand-off views of both levels into `build/handoff`, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
+| `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make model` | The Murphi models (outside CI) |
 | `make flow-part`, `make flow-top` | Layout of the partition and the top |
 
@@ -94,17 +102,16 @@ package `rumur`.
 The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
-- The top's lvs check reports 1,168 n-wells without a tap inside the
-  partitions, although the partition's own run passes the same check on
-  the same GDS. The cause is not found (`signoff/pending`).
-- The top's full sign-off run on its final layout (commit 6ccb685) misses
-  hold at the lane-write inputs (-8.3 ps at FF), in shift (-20.7 ps, and
-  -256.8 ps output hold on `apb_prdata`), and the port register skew
-  (64.5 ps against 47.15 ps at SS). An ECO round on the routed top is next.
-- Flat timing across both levels (`make flat-top`) now runs on both
-  levels' routed netlists and extracted parasitics and fails in every mode:
-  func setup -63.6 ps and hold -55.3 ps at SS, shift hold -308.1 ps, and
-  948 top drivers without parasitics (`signoff/pending`, top-flat-timing).
+- The top's lvs check reports 1,168 n-wells without a tap, 292 of the 332 in
+  each partition copy, mirrored or not, and none in the spine. Every one
+  holds kit taps in our own count, and the partition's own run passes the
+  same check on the same GDS. The cause is not found (`runs/top-wells.rst`).
+- The top has no recorded sign-off run, since it does not pass yet.
+- Flat timing across both levels (`make flat-top`): see the
+  top-flat-timing row of `signoff/pending`.
+- The largest class of the top's hold cells, the partitions' `dr_data`
+  into the ring's write-data register (1,680 cells), is padded rather than
+  removed at its cause (`runs/top-clock-eco.rst`).
 - One mutant survives the testbench: the partition drain's held copy of the
   last vertex block (`mop_drain.sv`, `last_word_block`) stuck loading. The
   fill counts it copies never change during a drain, so no legal input
