@@ -97,9 +97,10 @@ $(TOP_PART_GDS): build/part/final/mop_part.gds scripts/strip_library_cells.py
 	@mkdir -p $(@D)
 	$(TOP_PIN) $(PYTHON_EXE) scripts/strip_library_cells.py $< $@ \
 	  --library $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+eco-top: $(TOP_PART_GDS)
+
 .PHONY: route-top final-top
 route-top: flow-top $(TOP_PART_GDS)
-eco-top: $(TOP_PART_GDS)
 	$(TOP_ORFS_MAKE) $(CURDIR)/$(TOP_RESULTS)/6_final.gds
 
 final-top:
