@@ -478,3 +478,162 @@ Reset
 ``rst_n`` is synchronous. While it is low the partition drops beats and
 grants, drives ``dr_valid``, ``dr_last``, ``bist_busy``, ``bist_done`` and
 ``err`` low, and clears its counts and BIST state.
+
+Partition port budgets
+----------------------
+
+Every partition port has the same budget in the partition's constraints. The
+top's side of a crossing takes at most 450 ps of the 943 ps cycle and at
+least 20 ps, counted from the partition's mean clock arrival, and the
+partition keeps 943 - 450 - 30 = 463 ps. The budget comes from the rule that
+every crossing is registered on both sides, with the lane write to the north
+pair as the longest wire, about 320 um from the spine's input register (plan,
+Port budgets). The scan ports are the exception. In func they run straight to
+the top's own ports, whose budget is 283 ps each way, so the top's side is
+that budget and the top's wire.
+
+Each table gives the worst setup slack at SS and the worst hold slack at FF
+of the paths through each port group of one copy, in ps, in func and with
+both levels' routed netlists and extracted parasitics. Inputs and outputs
+are listed apart. The figures come from
+``make port-budgets TOP_FLAT_PART=build/signoff/mop_part_r2`` at commit
+bc5c9dc, with logs and the slack of every pin in ``build/budgets/port``. The
+partition is the database of its sign-off run in
+``build/signoff/mop_part_r2`` and the top that of its full sign-off run in
+``build/signoff/mop_top``. ``scan_en`` and ``test_mode`` are held at 0 in
+func, so no path runs through them, and the scan input rows cover
+``scan_in`` alone. Flat timing of the same databases (``make flat-top`` at
+commit 238e301, ``build/budgets/flat``) passes in every mode at SS, TT and FF.
+
+``u_part0`` (south-west, R0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===  ======  ==============================  =====  =====  =======================
+Group                       Dir  Budget  Top's side                      Setup  Hold   Rule
+                                 (ps)                                    SS     FF
+==========================  ===  ======  ==============================  =====  =====  =======================
+``lw_*``                    in   450/20  Spine input register, short     235.8  77.9   Registered, 320 um wire
+                                         wire of the south pair
+``dr_grant``, ``dr_vbase``  in   450/20  Allocator registers             120.8  148.8  Registered
+``dr_valid``                out  450/20  OR of the four copies into the  144.6  155.7  Registered
+                                         ring write registers and their
+                                         clock gate
+``dr_last``                 out  450/20  Allocator register              442.5  103.8  Registered
+                                         (``drained``)
+``dr_data``, ``err``        out  450/20  South pair select, select       99.0   83.5   Registered
+                                         between the pairs, ring
+                                         write-data register (``err``
+                                         to an allocator register)
+``bist_start``              in   450/20  BIST sequencer start register   430.6  122.7  Registered
+``bist_*``                  out  450/20  BIST sequencer registers        402.4  68.0   Registered
+``rst_n``                   in   450/20  Spine reset pipeline register,  459.3  124.6  Registered
+                                         shared by the four copies
+``scan_in``                 in   450/20  Top's port and wire             132.6  40.1   Top port budget, 283 ps
+``scan_out``                out  450/20  Top's port and wire             109.0  86.6   Top port budget, 283 ps
+==========================  ===  ======  ==============================  =====  =====  =======================
+
+``u_part1`` (north-west, R0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===  ======  ==============================  =====  =====  =======================
+Group                       Dir  Budget  Top's side                      Setup  Hold   Rule
+                                 (ps)                                    SS     FF
+==========================  ===  ======  ==============================  =====  =====  =======================
+``lw_*``                    in   450/20  Spine input register, up to     127.3  135.7  Registered, 320 um wire
+                                         320 um of wire north
+``dr_grant``, ``dr_vbase``  in   450/20  Allocator registers             156.8  128.9  Registered
+``dr_valid``                out  450/20  OR of the four copies into the  310.9  89.6   Registered
+                                         ring write registers and their
+                                         clock gate
+``dr_last``                 out  450/20  Allocator register              513.1  97.7   Registered
+                                         (``drained``)
+``dr_data``, ``err``        out  450/20  North pair select, select       24.5   75.5   Registered
+                                         between the pairs, ring
+                                         write-data register (``err``
+                                         to an allocator register)
+``bist_start``              in   450/20  BIST sequencer start register   367.2  165.3  Registered
+``bist_*``                  out  450/20  BIST sequencer registers        352.1  53.8   Registered
+``rst_n``                   in   450/20  Spine reset pipeline register,  432.3  169.0  Registered
+                                         shared by the four copies
+``scan_in``                 in   450/20  Top's port and wire             109.2  66.1   Top port budget, 283 ps
+``scan_out``                out  450/20  Top's port and wire             102.0  112.0  Top port budget, 283 ps
+==========================  ===  ======  ==============================  =====  =====  =======================
+
+``u_part2`` (south-east, MY)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===  ======  ==============================  =====  =====  =======================
+Group                       Dir  Budget  Top's side                      Setup  Hold   Rule
+                                 (ps)                                    SS     FF
+==========================  ===  ======  ==============================  =====  =====  =======================
+``lw_*``                    in   450/20  Spine input register, short     225.9  77.2   Registered, 320 um wire
+                                         wire of the south pair
+``dr_grant``, ``dr_vbase``  in   450/20  Allocator registers             156.6  126.2  Registered
+``dr_valid``                out  450/20  OR of the four copies into the  132.4  173.2  Registered
+                                         ring write registers and their
+                                         clock gate
+``dr_last``                 out  450/20  Allocator register              432.3  111.2  Registered
+                                         (``drained``)
+``dr_data``, ``err``        out  450/20  South pair select, select       23.0   61.7   Registered
+                                         between the pairs, ring
+                                         write-data register (``err``
+                                         to an allocator register)
+``bist_start``              in   450/20  BIST sequencer start register   444.0  128.4  Registered
+``bist_*``                  out  450/20  BIST sequencer registers        415.0  67.5   Registered
+``rst_n``                   in   450/20  Spine reset pipeline register,  485.2  107.6  Registered
+                                         shared by the four copies
+``scan_in``                 in   450/20  Top's port and wire             146.3  36.4   Top port budget, 283 ps
+``scan_out``                out  450/20  Top's port and wire             111.3  88.9   Top port budget, 283 ps
+==========================  ===  ======  ==============================  =====  =====  =======================
+
+``u_part3`` (north-east, MY)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ===  ======  ==============================  =====  =====  =======================
+Group                       Dir  Budget  Top's side                      Setup  Hold   Rule
+                                 (ps)                                    SS     FF
+==========================  ===  ======  ==============================  =====  =====  =======================
+``lw_*``                    in   450/20  Spine input register, up to     115.4  137.5  Registered, 320 um wire
+                                         320 um of wire north
+``dr_grant``, ``dr_vbase``  in   450/20  Allocator registers             196.4  101.2  Registered
+``dr_valid``                out  450/20  OR of the four copies into the  187.1  151.8  Registered
+                                         ring write registers and their
+                                         clock gate
+``dr_last``                 out  450/20  Allocator register              260.9  212.3  Registered
+                                         (``drained``)
+``dr_data``, ``err``        out  450/20  North pair select, select       63.1   71.5   Registered
+                                         between the pairs, ring
+                                         write-data register (``err``
+                                         to an allocator register)
+``bist_start``              in   450/20  BIST sequencer start register   354.4  175.7  Registered
+``bist_*``                  out  450/20  BIST sequencer registers        259.1  56.9   Registered
+``rst_n``                   in   450/20  Spine reset pipeline register,  456.9  147.2  Registered
+                                         shared by the four copies
+``scan_in``                 in   450/20  Top's port and wire             110.2  65.3   Top port budget, 283 ps
+``scan_out``                out  450/20  Top's port and wire             58.1   108.3  Top port budget, 283 ps
+==========================  ===  ======  ==============================  =====  =====  =======================
+
+The north pair has the long lane-write wire, so its lane-write setup slack is
+about 100 ps below the south pair's (115.4 and 127.3 ps against 225.9 and
+235.8 ps), and its hold slack at FF is larger for the same reason.
+
+The mirrored copies differ from their west neighbours mainly in the drain
+data. Each half of a row is selected beside its own ring column, bits 255:0
+on the west and bits 511:256 on the east, so the half that crosses the spine
+is bits 511:256 for the west copies and bits 255:0 for the mirrored ones. The
+tightest boundary paths are two such crossings, bits 255:0 of ``u_part2``
+(23.0 ps) and bits 511:256 of ``u_part1`` (24.5 ps). In ``u_part0`` and
+``u_part3`` the worst drain bits stay on their own side (99.0 and 63.1 ps).
+
+Note that the layout does not keep the split, although every path meets. On
+the worst lane write into ``u_part1`` (``lw_data[274]`` at SS) the spine's
+register is clocked at 765.2 ps and the partition's at 609.4 ps, and the
+data reach the partition pin at 1,301.8 ps. Counted from the partition's
+clock (with 34.1 ps of reconvergence credit), the top's side takes 658 ps and
+the partition's side 128 ps, setup included. On ``dr_data[212]`` of
+``u_part2`` the partition needs 207 ps from its clock to the pin, and the
+top's side takes the other 683 ps, of which 179 ps are three hold cells in
+front of the ring write-data register. The boundary paths meet because the
+partition's side is far below its 463 ps. A partition change that uses its
+full budget on these ports would fail flat, so the flat run must be repeated
+after any change to either level.

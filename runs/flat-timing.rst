@@ -157,10 +157,31 @@ Each input below was made in ``build/flat/bad`` and run with
 
 Each of these made the target fail.
 
+Final layouts
+-------------
+
+On the partition of commit a2168b9 (``build/signoff/mop_part_r2``) and the
+top of commit 238e301 (``build/signoff/mop_top``), ``make flat-top
+TOP_FLAT=build/budgets/flat TOP_FLAT_PART=build/signoff/mop_part_r2`` passes
+every mode at every corner, with every loaded driver annotated:
+
+=================  ================  ================  ================
+Mode               SS setup / hold   TT setup / hold   FF setup / hold
+=================  ================  ================  ================
+func, bist         +16.9 / +19.7     +173.2 / +12.0    +230.3 / +6.8
+shift, capture     +4958.9 / +19.7   +5273.6 / +12.0   +5449.7 / +3.5
+=================  ================  ================  ================
+
+The worst paths lie inside the top, as at the top's own sign-off. Every
+partition port group meets in func at SS and FF; the tightest are the drain
+data of ``u_part2`` (+23.0 ps setup at SS) and ``u_part1`` (+24.5 ps), whose
+top side takes about 683 ps of the cycle, so the partition must not use
+more of its 463 ps there than it does now (``make port-budgets``, Partition
+port budgets in ``doc/interface.rst``). 959 drivers have no load, as above,
+and no clock buffer is among them.
+
 Not checked
 -----------
 
-The databases predate the top's current layout, so these figures hold for
-that layout only. The SRAM model is typical-only, so every figure is an
-estimate. The clock leaf buffer without a sink in the top remains in the
-layout. Recovery, removal and pulse width are not reported by the script.
+The figures of the first part hold for the older layouts only. The SRAM model is typical-only, so every figure is an
+estimate. Recovery, removal and pulse width are not reported by the script.

@@ -22,10 +22,10 @@ BIST on all 24 SRAMs and full scan.
 run with the BIST select timed (commit a2168b9, recorded in
 `runs/signoff.csv`). The top `mop_top` now meets setup, hold and the port
 register skew in every mode and corner at sign-off (full run at commit
-238e301), and all its other checks pass but two: lvs reports 1,168 n-wells
-without a tap inside the partitions, whose cause is not found, and the top
-has no recorded run yet. Both rows stand in `signoff/pending`. Release 1.0
-waits on them. The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL
+238e301), and all its other checks pass but one: lvs reports 1,168
+n-wells without a tap inside the partitions, whose cause is not found
+(`signoff/pending`). Flat timing of both levels meets in every mode and
+corner. Release 1.0 waits on the wells item. The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL
 freeze).
 
 ## Targets and results
@@ -42,7 +42,7 @@ SRAM model, derated 10%, so they are estimates.
 | Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
 | Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | top sign-off and `make eco-top`, commit 238e301 |
 | I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 29.4 / 24.9 / 23.0 ps of the mean at SS / TT / FF (window 47.15 ps) | top sign-off, commit 238e301 |
-| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | see `signoff/pending` (top-flat-timing) | `make flat-top` |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +16.9 ps at SS, hold +6.8 ps at FF; shift hold +3.5 ps at FF; every net annotated; every partition port group met (tightest +23.0 ps) | `make flat-top`, `make port-budgets` on commits a2168b9 and 238e301 (`runs/flat-timing.rst`) |
 | Utilization | partitions 52%, spine 50% | partition 51.3%, spine 48.3%, routed | `runs/part-outline-139.rst`, `make check-top` at commit 238e301 |
 | Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
@@ -106,9 +106,6 @@ project's own misses under keys without a colon.
   each partition copy, mirrored or not, and none in the spine. Every one
   holds kit taps in our own count, and the partition's own run passes the
   same check on the same GDS. The cause is not found (`runs/top-wells.rst`).
-- The top has no recorded sign-off run, since it does not pass yet.
-- Flat timing across both levels (`make flat-top`): see the
-  top-flat-timing row of `signoff/pending`.
 - The largest class of the top's hold cells, the partitions' `dr_data`
   into the ring's write-data register (1,680 cells), is padded rather than
   removed at its cause (`runs/top-clock-eco.rst`).
