@@ -11,7 +11,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-probe model flow-part flow-top"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe model flow-part flow-top eco-top flat-top handoff"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -48,7 +48,7 @@ ci:
 # project's own checks. Each step runs, the summary line counts them, and the
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
-  signoff-top-layout signoff-top signoff-top-own flat-top test-bist test-probe bench-random
+  signoff-top-layout signoff-top signoff-top-own flat-top port-budgets test-bist test-bist-netlist test-probe bench-random
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:

@@ -49,7 +49,7 @@ SRAM model, derated 10%, so they are estimates.
 | SLVT share | at most 35% | partition 2.3%, spine 20.5% | `make check-part`, `make check-top` at commit 238e301 |
 | Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.50%, VSS 1.51%; partition VDD 0.40%, VSS 0.73% | top sign-off 238e301, partition sign-off a2168b9 |
 | Scan chains with clock gating | at most 300 flops a chain | partition 48 of 255 or 256; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed | `make scan-top`, `runs/top-scan-domains.rst` |
-| BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | `make test-bist`: 24 of 24 stuck bits flagged |
+| BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | `make test-bist` and `make test-bist-netlist`: 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (commit 3dd53cd, `runs/bist-netlist.rst`) |
 | Lane write to staging, every partition | at most 8 edges | 6 | `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | `make test-probe` |
 | Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload`, both sign-off runs |
@@ -93,6 +93,7 @@ package `rumur`.
 | `make handoff` | The hand-off views of both levels into `build/handoff`, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
+| `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make model` | The Murphi models (outside CI) |
 | `make flow-part`, `make flow-top` | Layout of the partition and the top |
