@@ -20,13 +20,14 @@ BIST on all 24 SRAMs and full scan.
 
 **Not signed off.** The partition `mop_part` gives SIGNOFF PASS in its full
 run with the BIST select timed (commit a2168b9, recorded in
-`runs/signoff.csv`). The top `mop_top` now meets setup, hold and the port
-register skew in every mode and corner at sign-off (full run at commit
-238e301), and all its other checks pass but one: lvs reports 1,168
-n-wells without a tap inside the partitions, whose cause is not found
+`runs/signoff.csv`). The top `mop_top` gives SIGNOFF OPEN in its full run
+with `--record` (layout of commit c17a69a, recorded at commit e45b31f): 28
+checks pass, setup, hold and the port register skew are met in every mode
+and corner, and the one open item is lvs, which reports 1,168 n-wells
+without a tap inside the partitions, whose cause is not found
 (`signoff/pending`). Flat timing of both levels meets in every mode and
-corner. Release 1.0 waits on the wells item. The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL
-freeze).
+corner. Release 1.0 waits on the wells item. The RTL is frozen at commit
+`11bd72f` (`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
@@ -55,7 +56,7 @@ SRAM model, derated 10%, so they are estimates.
 | Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload`, both sign-off runs |
 | Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 172,116: 36,563 a partition (2,210 hold cells, 6.0%), 25,864 spine (3,836 hold cells, 14.8%) | sign-off runs a2168b9 and 238e301; `doc/plan.rst`, Sizes |
 | `die_area_um2` | partition at most 25,020, top at most 130,500 | 25,020 and 130,498 | both sign-off runs |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS; top open on lvs wells and its record | `signoff/pending` |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS; top OPEN (lvs wells only), recorded | `runs/signoff.csv`, `signoff/pending` |
 
 ## Layout
 
