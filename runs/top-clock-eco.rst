@@ -58,7 +58,7 @@ this commit (eco variant)      23.5                 24.0                 23.0
 ``scan_clk`` at the APB registers against the core registers: -404.2 /
 -223.0 ps (slow / fast) before the chain, +8.5 / -15.8 ps after it.
 
-Hold cells by path class (``GROUPS_HOLD=1``; a cell's chain is followed
+Hold cells by path class (``make clocks-top``; a cell's chain is followed
 past buffers to the pins it feeds and to what drives it, and past logic
 where that decides):
 

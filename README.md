@@ -90,6 +90,7 @@ package `rumur`.
 | `make ci` | The test command: quick sign-off (lock, design, bench, mutants, coverage), the partition's flow through global placement with equivalence, the early sign-off and the floorplan check, and the top's synthesis and early sign-off. Prints `N passed, N failed`. |
 | `make signoff` | Both levels from a clean checkout to GDS (the top through its ECO stage), the sign-off command at each level, flat timing and the project's own tests (outside CI) |
 | `make eco-top` | ECO rounds on the routed top: extraction, every mode at SS, TT and FF, repair and incremental routing until all meet |
+| `make clocks-top` | The top's port register groups and clock domains at SS, TT and FF, and its hold cells by path class |
 | `make flat-top` | Flat timing of both levels on their sign-off netlists and parasitics |
 | `make handoff` | The hand-off views of both levels into `build/handoff`, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
