@@ -20,7 +20,7 @@ BIST on all 24 SRAMs and full scan.
 
 **Not signed off.** The partition `mop_part` gives SIGNOFF PASS in its full
 run with the BIST select timed (commit a2168b9, recorded in
-`runs/signoff.csv`). The top `mop_top` gives SIGNOFF OPEN in its full run
+`runs/signoff.csv`), and passes `signoff run --release` too (29 checks, run at commit e45b31f, `build/signoff_part_release.log`). The top `mop_top` gives SIGNOFF OPEN in its full run
 with `--record` (layout of commit c17a69a, recorded at commit e45b31f): 28
 checks pass, setup, hold and the port register skew are met in every mode
 and corner, and the one open item is lvs, which reports 1,168 n-wells
@@ -108,7 +108,10 @@ project's own misses under keys without a colon.
 - The top's lvs check reports 1,168 n-wells without a tap, 292 of the 332 in
   each partition copy, mirrored or not, and none in the spine. Every one
   holds kit taps in our own count, and the partition's own run passes the
-  same check on the same GDS. The cause is not found (`runs/top-wells.rst`).
+  same check on the same GDS. Small hardened blocks pass the check in a
+  tiny top, and the partition alone in one fails, so no fault of the check
+  is shown. The cause is not found (`runs/top-wells.rst`,
+  `runs/wells-case.rst`).
 - The largest class of the top's hold cells, the partitions' `dr_data`
   into the ring's write-data register (1,680 cells), is padded rather than
   removed at its cause (`runs/top-clock-eco.rst`).
