@@ -63,6 +63,7 @@
     "files": [
       "tb/mop_model.sv",
       "tb/mop_stimulus.sv",
+      "tb/mop_drain_hold.sv",
       "tb/mop_tb.sv"
     ],
     "inc": [],
