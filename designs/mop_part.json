@@ -46,7 +46,6 @@
       "rtl/mop_top.sv",
       "tb/mop_model.sv",
       "tb/mop_stimulus.sv",
-      "tb/mop_drain_hold.sv",
       "tb/mop_tb.sv"
     ],
     "inc": [],

@@ -63,7 +63,6 @@
     "files": [
       "tb/mop_model.sv",
       "tb/mop_stimulus.sv",
-      "tb/mop_drain_hold.sv",
       "tb/mop_tb.sv"
     ],
     "inc": [],

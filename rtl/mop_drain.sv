@@ -118,6 +118,26 @@ module mop_drain
     end
   end
 
+  // Drain hold. The figures above are copies of the fill counts at the grant,
+  // and the row lanes below read the counts live: both rest on the counts
+  // holding still from the grant until the last row has left the address
+  // stage, since the input side takes no beat for a draining workgroup and the
+  // counts clear only after that row. The assertion fails any run in which a
+  // count moves during a drain. Its flag starts low in simulation and rises at
+  // the first reset, so that no state from before that reset is judged; the
+  // flag has no load but the assertion, and synthesis removes it.
+  logic hold_armed;
+  initial hold_armed = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hold_armed <= 1'b1;
+    end
+  end
+
+  a_fill_holds: assert property (@(posedge clk) disable iff (!rst_n || !hold_armed)
+    row_valid |-> ($stable(word_fill) && $stable(prim_fill)))
+    else $error("mop_drain: a fill count moved during a drain");
+
   // Row sequence, in the stage of the staging address register
   assign row_prim = (row_stream == PRIM_STREAM);
   assign last_word_row = (row_stream == LAST_WORD) && (row_block == last_word_block);

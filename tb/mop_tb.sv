@@ -172,9 +172,6 @@ module mop_tb;
 
   // Checks and reports
 
-  // Every drain's fill counts hold from its grant to its last row (tb/mop_drain_hold.sv)
-  bind mop_drain mop_drain_hold u_drain_hold (.*);
-
   function automatic void fail(string message);
     errors++;
     $display("CHECK FAILED [%0.3f ns, edge %0d] %s", $realtime, cycle, message);
