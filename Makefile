@@ -5,13 +5,14 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD ?= build
+PYTHON_EXE ?= python3
 
 include tools/tools.mk
 -include model/model.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe model flow-part flow-top eco-top flat-top handoff"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe model flow-part flow-top eco-top flat-top handoff well-taps"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -48,7 +49,8 @@ ci:
 # project's own checks. Each step runs, the summary line counts them, and the
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
-  signoff-top-layout signoff-top signoff-top-own flat-top port-budgets test-bist test-bist-netlist test-probe bench-random
+  signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top port-budgets \
+  test-bist test-bist-netlist test-probe bench-random
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:
@@ -56,7 +58,7 @@ signoff-part-layout:
 	$(MAKE) --no-print-directory final-part views-part picture-part
 
 signoff-part:
-	signoff run signoff/mop_part.toml --out $(BUILD)/signoff/mop_part
+	signoff run signoff/mop_part.toml --record --out $(BUILD)/signoff/mop_part
 
 signoff-part-own:
 	$(MAKE) --no-print-directory scan-part reset-part
@@ -69,10 +71,36 @@ signoff-top-layout:
 	$(MAKE) --no-print-directory check-top TOP_CHECK_DEF=$(TOP_FINAL)/mop_top.def
 
 signoff-top:
-	signoff run signoff/mop_top.toml --out $(BUILD)/signoff/mop_top
+	signoff run signoff/mop_top.toml --record --out $(BUILD)/signoff/mop_top
 
 signoff-top-own:
 	$(MAKE) --no-print-directory scan-top reset-top
+
+# The project's own per-well tap count on the top's merged GDS, through the
+# partitions too. It stands in for the sign-off command's lvs wells item at
+# the top, whose verdict follows the name of the top's own tap cell
+# (signoff/pending, runs/wells-cut.rst). The probe removes the taps of one
+# n-well of the top's rows and one of the partition's, and passes only when
+# the count then fails on exactly those n-wells.
+WELL_TAPS_GDS ?= $(TOP_FINAL)/mop_top.gds
+WELL_TAPS_PROBE := $(BUILD)/well_taps_probe
+.PHONY: well-taps well-taps-probe
+well-taps:
+	$(PYTHON_EXE) scripts/well_taps.py $(WELL_TAPS_GDS)
+
+well-taps-probe:
+	@mkdir -p $(WELL_TAPS_PROBE)
+	$(PYTHON_EXE) scripts/well_taps.py $(WELL_TAPS_GDS) --probe $(WELL_TAPS_PROBE)/top_well.gds
+	$(PYTHON_EXE) scripts/well_taps.py $(WELL_TAPS_GDS) --probe $(WELL_TAPS_PROBE)/part_well.gds --in mop_part
+	@for case in top_well:1 part_well:4; do \
+	  name=$${case%%:*}; wanted=$${case##*:}; \
+	  if $(PYTHON_EXE) scripts/well_taps.py $(WELL_TAPS_PROBE)/$$name.gds > $(WELL_TAPS_PROBE)/$$name.log 2>&1; then \
+	    echo "well-taps-probe: the count passed $$name.gds"; exit 1; fi; \
+	  found=$$(sed -n 's/.*, \([0-9]*\) n-wells without a tap$$/\1/p' $(WELL_TAPS_PROBE)/$$name.log); \
+	  if [ "$$found" != "$$wanted" ]; then \
+	    echo "well-taps-probe: $$name.gds: '$$found' n-wells without a tap, $$wanted wanted"; cat $(WELL_TAPS_PROBE)/$$name.log; exit 1; fi; \
+	  echo "well-taps-probe: $$name.gds fails on $$found n-wells without a tap, as it should"; \
+	done
 
 signoff:
 	@pass=0; fail=0; failed=""; \
