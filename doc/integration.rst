@@ -311,15 +311,20 @@ Known limits
 - One mutant survives the testbench: the partition drain's held copy of the
   last vertex block (``last_word_block`` in ``mop_drain``) stuck loading. The
   counts that it copies never change during a drain, so no legal input shows
-  it.
-- The top is not signed off. These rows of ``signoff/pending`` are open:
+  it. The assertion ``a_fill_holds`` in ``mop_drain`` fails any simulation in
+  which a count moves during a drain.
+- The top's sign-off leaves one row of ``signoff/pending`` open, a fault of
+  the sign-off command:
 
   ======================  ====================================================
   Row                     What is open
   ======================  ====================================================
-  ``mop_top:lvs:wells``   1,168 n-wells reported without a tap inside the
-                          partitions, although the partition's own run passes
-                          the same check on the same GDS
-  ``mop_top:record``      No recorded sign-off run of the top yet
-  ``top-flat-timing``     Flat timing across both levels, see the row
+  ``mop_top:lvs:wells``   ``tool:`` 1,168 partition n-wells reported without
+                          a tap. The verdict follows the tap cell's master:
+                          with the top's own (L) in place of the
+                          partition's (R), the same shapes but for the
+                          threshold marker, the same n-wells pass
+                          (``runs/wells-cut.rst``). Every n-well of the
+                          merged GDS holds 2 to 9 taps in the project's own
+                          count (``make well-taps``).
   ======================  ====================================================

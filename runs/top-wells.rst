@@ -100,3 +100,10 @@ are not a fix, since they draw n-well over cells.
 Not checked: the full sign-off run on a stream made with the stripped copy,
 the flow's own merge with the stripped copy in place of
 ``ADDITIONAL_GDS``, and drc on the re-merged GDS.
+
+Later: the cause
+----------------
+
+Found by cutting the partition down (``runs/wells-cut.rst``): the check's
+verdict on a block's n-well follows the tap cell's master. The partition's
+taps are R and the top's are L; with L taps the same n-wells pass.

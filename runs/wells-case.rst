@@ -175,3 +175,11 @@ passing wells in (p) are not explained, and (p) has no mirrored copy. The
 ``macro`` and ``scan`` blocks fill 38% of their rows, not 74%, and the first
 small block loses its output buffer in the flow's repair, which does not
 change its wells.
+
+Later: the cause
+----------------
+
+Cutting the partition itself down found it (``runs/wells-cut.rst``): the
+check's verdict on a block's n-well follows the tap cell's master. These
+small blocks and their tops all had the R tap master, the stock flow's first
+flavour there, while the project's top has L and the partition R.

@@ -105,17 +105,26 @@ package `rumur`.
 The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
-- The top's lvs check reports 1,168 n-wells without a tap, 292 of the 332 in
-  each partition copy, mirrored or not, and none in the spine. Every one
-  holds kit taps in our own count, and the partition's own run passes the
-  same check on the same GDS. Small hardened blocks pass the check in a
-  tiny top, and the partition alone in one fails, so no fault of the check
-  is shown. The cause is not found (`runs/top-wells.rst`,
-  `runs/wells-case.rst`).
+- `mop_top:lvs:wells` is a `tool:` row. The top's lvs check reports 1,168
+  partition n-wells without a tap, 292 of the 332 in each copy. Cut down to
+  one n-well, the partition passes drc and lvs at its own level and fails in
+  a small top with nothing touching it. With its taps given the top's own
+  tap master (L in place of R, the same shapes but for the threshold
+  marker) the same well passes. A partition n-well fails exactly when it
+  holds a logic cell of a master that the top also places, and that rule
+  predicts the counts exactly (`runs/wells-cut.rst`,
+  `scripts/wells_cut.sh`). The design is not changed for it. The project's
+  own per-well tap count on the top's merged GDS stands in (`make
+  well-taps`, in `make signoff`): 2,630 n-wells with 2 to 9 taps each. It is
+  seen to fail on a GDS with one n-well's taps removed (`make
+  well-taps-probe`).
 - The largest class of the top's hold cells, the partitions' `dr_data`
   into the ring's write-data register (1,680 cells), is padded rather than
   removed at its cause (`runs/top-clock-eco.rst`).
 - One mutant survives the testbench: the partition drain's held copy of the
   last vertex block (`mop_drain.sv`, `last_word_block`) stuck loading. The
   fill counts it copies never change during a drain, so no legal input
-  shows it.
+  shows it. The assertion `a_fill_holds` in `mop_drain.sv` fails any run in
+  which a count moves during a drain, so a change to that behaviour fails
+  the bench. `scripts/drain_hold_probe.sh` shows it failing on RTL that
+  clears the counts at the grant. The mutant stays listed.
