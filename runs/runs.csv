@@ -30,3 +30,5 @@ part-outline-139,mop_part,6_final,30.3,0,11.0,0,0,12844,36563,part-outline-139.r
 top-spine-80,mop_top,6_final,,,,46,7,,,top-spine-80.rst
 top-spine-80-grid,mop_top,6_final,,,,147,0,14902,28615,top-spine-80.rst
 top-clock-eco,mop_top,6_final,17.3,0,6.8,0,0,3307,25864,top-clock-eco.rst
+release-1.0-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.0.rst
+release-1.0-top,mop_top,6_final,17.3,0,6.8,,0,,25864,release-1.0.rst

@@ -18,45 +18,67 @@ BIST on all 24 SRAMs and full scan.
 
 ## Status
 
-**Not signed off.** The partition `mop_part` gives SIGNOFF PASS in its full
-run with the BIST select timed (commit a2168b9, recorded in
-`runs/signoff.csv`), and passes `signoff run --release` too (29 checks, run at commit e45b31f, `build/signoff_part_release.log`). The top `mop_top` gives SIGNOFF OPEN in its full run
-with `--record` (layout of commit c17a69a, recorded at commit e45b31f): 28
-checks pass, setup, hold and the port register skew are met in every mode
-and corner, and the one open item is lvs, which reports 1,168 n-wells
-without a tap inside the partitions, whose cause is not found
-(`signoff/pending`). Flat timing of both levels meets in every mode and
-corner. Release 1.0 waits on the wells item. The RTL is frozen at commit
-`11bd72f` (`doc/plan.rst`, RTL freeze).
+**Release 1.0 is commit 56ede64.** Every figure below comes from one run of
+`make signoff` on a clean clone of that commit with an empty build folder
+(layout, ECO, sign-off with `--record` at both levels, the project's own
+checks and tests: 14 of 14 steps passed in 40 min 36 s), the `--release`
+runs of both levels on that build, and `make handoff` from it. The log
+excerpts are in `runs/release-1.0.rst`, and the release notes in
+`doc/release-1.0.rst`.
+
+## Release 1.0
+
+| Level | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
+|---|---|---|
+| `mop_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed |
+| `mop_top` | SIGNOFF OPEN: 28 passed, lvs open | SIGNOFF FAIL: 29 passed, lvs failed (the same row; nothing may be open under the release bars) |
+
+- **Closed:** everything but one row. Setup, hold, port register skew, IR
+  drop, DRC, equivalence, gate simulation, coverage, mutants and the levels
+  check pass at both levels; flat timing of both levels meets in all twelve
+  mode and corner pairs; the hand-off views pass their checks
+  (`doc/handoff-1.0-manifest.txt`).
+- **Open:** `mop_top:lvs:wells`, a `tool:` row of `signoff/pending`. The
+  check reports 1,168 partition n-wells without a tap; its verdict follows
+  the tap cell's master (the partition's R against the top's L, the same
+  shapes), not the layout (`runs/wells-cut.rst`). The project's own per-well
+  tap count on the top's merged GDS stands in and passes (`make well-taps`,
+  in `make signoff`). So the top is **not signed off** by the sign-off
+  command; see Open items.
+
+The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze), apart
+from the assertion `a_fill_holds` added to `mop_drain.sv` for this release,
+which leaves the synthesized netlist byte-identical.
 
 ## Targets and results
 
-Each figure names the run that made it: a commit with its sign-off run
-(`build/signoff_*.log` of that commit), a run record in `runs/`, or a make
-target at the named commit. Timing figures rest on the kit's typical-only
-SRAM model, derated 10%, so they are estimates.
+Each figure names the run that made it. "Release run" is `make signoff` at
+commit 56ede64 (layout and sign-off both made there; `runs/release-1.0.rst`),
+which reproduced every figure of the earlier runs exactly. Timing figures
+rest on the kit's typical-only SRAM model, derated 10%, so they are
+estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +30.3 ps, hold +11.0 ps in func, bist and shift | partition sign-off, commit a2168b9 |
-| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +17.3 ps at SS, hold +6.8 ps at FF, in func, bist and shift | top sign-off, commit 238e301 (`runs/top-clock-eco.rst`) |
+| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +30.3 ps, hold +11.0 ps in func, bist and shift | release run, partition sign-off |
+| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +17.3 ps at SS, hold +6.8 ps at FF, in func, bist and shift | release run, top sign-off (`runs/top-clock-eco.rst` for how) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
-| Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | top sign-off and `make eco-top`, commit 238e301 |
-| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 29.4 / 24.9 / 23.0 ps of the mean at SS / TT / FF (window 47.15 ps) | top sign-off, commit 238e301 |
-| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +16.9 ps at SS, hold +6.8 ps at FF; shift hold +3.5 ps at FF; every net annotated; every partition port group met (tightest +23.0 ps) | `make flat-top`, `make port-budgets` on commits a2168b9 and 238e301 (`runs/flat-timing.rst`) |
-| Utilization | partitions 52%, spine 50% | partition 51.3%, spine 48.3%, routed | `runs/part-outline-139.rst`, `make check-top` at commit 238e301 |
+| Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | release run: top sign-off and `make eco-top` |
+| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 29.4 / 24.9 / 23.0 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +16.9 ps at SS, hold +6.8 ps at FF; shift hold +3.5 ps at FF; every loaded net annotated; every partition port group met (tightest +23.0 ps) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
+| Utilization | partitions 52%, spine 50% | partition 51.3%, spine 48.3%, routed | `make check-part` and `make check-top` in the release run (`runs/part-outline-139.rst` for the outline) |
 | Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
-| SLVT share | at most 35% | partition 2.3%, spine 20.5% | `make check-part`, `make check-top` at commit 238e301 |
-| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.50%, VSS 1.51%; partition VDD 0.40%, VSS 0.73% | top sign-off 238e301, partition sign-off a2168b9 |
-| Scan chains with clock gating | at most 300 flops a chain | partition 48 of 255 or 256; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed | `make scan-top`, `runs/top-scan-domains.rst` |
-| BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | `make test-bist` and `make test-bist-netlist`: 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (commit 3dd53cd, `runs/bist-netlist.rst`) |
-| Lane write to staging, every partition | at most 8 edges | 6 | `make test-probe` |
-| Grant to row out, every partition | at most 10 edges | 9 | `make test-probe` |
-| Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload`, both sign-off runs |
-| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 172,116: 36,563 a partition (2,210 hold cells, 6.0%), 25,864 spine (3,836 hold cells, 14.8%) | sign-off runs a2168b9 and 238e301; `doc/plan.rst`, Sizes |
-| `die_area_um2` | partition at most 25,020, top at most 130,500 | 25,020 and 130,498 | both sign-off runs |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS; top OPEN (lvs wells only), recorded | `runs/signoff.csv`, `signoff/pending` |
+| SLVT share | at most 35% | partition 2.3%, spine 20.5% | `make check-part` and `make check-top` in the release run |
+| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.50%, VSS 1.51%; partition VDD 0.40%, VSS 0.73% | release run, both sign-off runs |
+| Scan chains with clock gating | at most 300 flops a chain | partition 48 of 255 or 256; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed | release run: `make scan-top` (`runs/top-scan-domains.rst`) |
+| BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | release run: `make test-bist` and `make test-bist-netlist`, 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (`runs/bist-netlist.rst`) |
+| Lane write to staging, every partition | at most 8 edges | 6 | release run: `make test-probe` |
+| Grant to row out, every partition | at most 10 edges | 9 | release run: `make test-probe` |
+| Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` in both sign-off runs of the release run |
+| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 172,116: 36,563 a partition (2,210 hold cells, 6.0%), 25,864 spine (3,836 hold cells, 14.8%) | release run, both sign-off runs (hold cells: instances named hold* in its DEFs); `doc/plan.rst`, Sizes |
+| `die_area_um2` | partition at most 25,020, top at most 130,500 | 25,020 and 130,498 | release run, both sign-off runs |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
 
 ## Layout
 
@@ -99,6 +121,8 @@ package `rumur`.
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make model` | The Murphi models (outside CI) |
 | `make flow-part`, `make flow-top` | Layout of the partition and the top |
+| `make well-taps`, `make well-taps-probe` | The per-well tap count on the top's merged GDS, and its check on two GDS copies with one n-well's taps removed |
+| `scripts/wells_cut.sh CPUS all` | The cut-down cases of the partition for the top's lvs wells item (`runs/wells-cut.rst`) |
 
 ## Open items
 
@@ -121,10 +145,18 @@ project's own misses under keys without a colon.
 - The largest class of the top's hold cells, the partitions' `dr_data`
   into the ring's write-data register (1,680 cells), is padded rather than
   removed at its cause (`runs/top-clock-eco.rst`).
-- One mutant survives the testbench: the partition drain's held copy of the
-  last vertex block (`mop_drain.sv`, `last_word_block`) stuck loading. The
-  fill counts it copies never change during a drain, so no legal input
-  shows it. The assertion `a_fill_holds` in `mop_drain.sv` fails any run in
-  which a count moves during a drain, so a change to that behaviour fails
-  the bench. `scripts/drain_hold_probe.sh` shows it failing on RTL that
-  clears the counts at the grant. The mutant stays listed.
+- Mutant survivors of the release run: at the partition 23, 106, 108 and
+  111, at the top 98 (the bars pass: 29 of 30 and 17 of 20 at the
+  partition, 30 of 30 and 19 of 20 at the top). 108 and 98 are the drain's
+  held copy of the last vertex block (`mop_drain.sv`, `last_word_block`)
+  stuck loading, and 23 the same load condition inverted (for
+  `last_prim_block`): the fill counts
+  they copy never change during a drain, so no legal input shows them. The
+  assertion `a_fill_holds` in `mop_drain.sv` fails any run in which a count
+  moves during a drain, so a change to that behaviour fails the bench
+  (`scripts/drain_hold_probe.sh` shows it firing on RTL that clears the
+  counts at the grant). 106 (the reset of the drain's `empty` flag) and 111
+  (the BIST write enable of one staging macro stuck on) change behaviour
+  only where no legal input reaches, by the reasoning in
+  `doc/release-1.0.rst`; none of this is proved. Until this release the
+  README listed only the top's survivor.
