@@ -1,6 +1,12 @@
 # Early macro clocks: clock arrivals, the built tree's nets, and a macro's
 # clock buffer hung on the tree net that brings the macro nearest its target
 
+# Wire estimates for the tree edits: placement estimates, unless the caller
+# sets another after sourcing this file
+proc estimate_tree {} {
+  estimate_parasitics -placement
+}
+
 # Clock arrival (mid-way between early and late) at a pin in one corner
 proc clock_arrival {pin corner {clock clk}} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }

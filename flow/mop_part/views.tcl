@@ -31,3 +31,25 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name mop_part_$::env(VIEW_CORNER) $out
+
+# The mean clock arrival at the partition's registers, mid-way between early
+# and late, for the top's tree (flow/mop_top/partition_clock.tcl)
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![string match */CLK [get_full_name $pin]]} continue
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq ""} {
+    error "views.tcl: no clock arrival at [get_full_name $pin]"
+  }
+  set sum [expr {$sum + ($late + $early) / 2.0}]
+  incr count
+}
+if {!$count} {
+  error "views.tcl: no registers on clk"
+}
+set clock_file [open [file rootname $out].clock w]
+puts $clock_file [format "mop_part clk %s: mean register clock arrival %.1f ps over %d registers" \
+  $::env(VIEW_CORNER) [expr {$sum / $count}] $count]
+close $clock_file

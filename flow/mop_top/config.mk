@@ -70,10 +70,14 @@ export PORT_WINDOW = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export MOP_TOP_SDC = $(SDC_FILE)
+# Partition clock pins get delay buffers where the paths through their pins
+# call for them, judged on global-route estimates (partition_clock.tcl); the
+# partition's view step writes its mean register arrival beside its views.
+export MOP_PART_VIEWS = $(PART_VIEWS)
 export HOLD_SLACK_MARGIN = 5
 
 # Global route
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/routing.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
 export GRT_HOLD_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

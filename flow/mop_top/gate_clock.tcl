@@ -1,4 +1,7 @@
-# Clock gates whose registers sit off the mean. The tree builder balances a
+# Clock gates whose registers sit off the mean. Run after the tree on
+# placement estimates, and again before global routing on global-route
+# estimates (pre_route.tcl); estimate_tree gives the estimate of each.
+# The tree builder balances a
 # gated branch against the free ones only coarsely. Each gate with 16 or more
 # registers may move its clock input to the tree net that brings its
 # registers nearest the mean arrival of all registers, scored by the worse of
@@ -112,7 +115,7 @@ foreach gate [$block getInsts] {
     lassign $candidate cost net
     $clock_pin disconnect
     $clock_pin connect [$block findNet $net]
-    estimate_parasitics -placement
+    estimate_tree
     lassign [offsets $registers $input_registers $corners $means] worst_mean worst_port
     if {$worst_port <= $window && $worst_mean < [lindex $best 0]} { set best [list $worst_mean $worst_port $net] }
   }
@@ -123,5 +126,5 @@ foreach gate [$block getInsts] {
   puts [format "Gate clock: %s, %d registers, worst corner %.1f ps off the mean before, %.1f after (port registers %.1f), clock from %s" \
     [$gate getName] [llength $registers] [lindex $before 0] $worst_mean $worst_port $net]
 }
-estimate_parasitics -placement
+estimate_tree
 puts "Gate clock: $moved clock gates moved"
