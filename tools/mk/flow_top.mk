@@ -45,10 +45,12 @@ $(TOP_BUILD)/synth/mop_top.v: $(TOP_RTL) $(wildcard constraints/mop_top/*.sdc) t
 # the flow but still leaves its database, which the reports below read.
 # The layout tool's own settings, sourced by the floorplan step
 TOP_TOOL_TCL := $(CURDIR)/tools/hooks/top_layout.tcl
+# and those of the global-route stage's repair, sourced by its pre-route step
+TOP_ROUTE_TOOL_TCL := $(CURDIR)/tools/hooks/top_route_repair.tcl
 TOP_ORFS_MAKE = $(TOP_PIN) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
   WORK_HOME=$(CURDIR)/$(TOP_ORFS) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) PART_VIEWS=$(CURDIR)/$(TOP_PART_VIEWS) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(TOP_FLOW_DONT_USE)" \
-  LAYOUT_TOOL_TCL=$(TOP_TOOL_TCL) \
+  LAYOUT_TOOL_TCL=$(TOP_TOOL_TCL) ROUTE_TOOL_TCL=$(TOP_ROUTE_TOOL_TCL) \
   -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.sdc
 # The weak xp cells stay out of layout, but the HB delay cells are free, so
 # that hold repair pads a port path with one delay cell where it would take
