@@ -200,3 +200,98 @@ of its full run, and the ``scan`` small block judged with a full run's
 report. The tap cases settle the cause without them. The count does not
 judge a tap's distance to the devices it serves, which the kit's rules do not
 bound either.
+
+The small block with the project's tap masters
+----------------------------------------------
+
+The small block and small tops of ``runs/wells-case.rst`` never had the tap
+masters of the project. Their flow settings give no ``ASAP7_USE_VT``, or give
+``RVT`` first, and the flow takes the tap master from the first flavour, so
+the block and every top placed ``TAPCELL_ASAP7_75t_R``. A rebuild of the
+block and tops (a), (b) and (c) confirms it: 26 R taps in the block, and 108,
+88 and 108 R taps in the tops. The rule above predicts a pass for every one
+of those cases, as they did.
+
+We therefore ran the small block again with each level's first flavour set
+as in the project. Four variants of ``scripts/wells_case.sh`` keep the first
+netlist of the block (four ``DFFHQNx1_ASAP7_75t_R`` and a
+``BUFx2_ASAP7_75t_R``) and top (a) with its 1.08 um gap, and change only the
+flavour lists::
+
+  scripts/wells_case.sh 12,13,14 taps_top_r
+  scripts/wells_case.sh 12,13,14 taps_top_l
+  scripts/wells_case.sh 12,13,14 taps_both_l
+  scripts/wells_case.sh 12,13,14 taps_top_l_own
+
+The top now runs without the timing repairs too, like the block, and the
+script stops unless every netlist cell of the block and of the top reaches
+its final DEF with its own master. Each variant takes about 40 seconds. The
+checks are those of the other variants: ``signoff run ... --only drc,lvs``
+on the block, then ``signoff run ... --only lvs`` on the top with the
+block's report under its ``[[macro]]``.
+
+The flow adds cells at both levels, so the masters that the top places are
+read from its final DEF. In the block, the flow adds two port buffers
+(``BUFx2_ASAP7_75t_R``, or ``BUFx3_ASAP7_75t_L`` where L comes first) and two
+clock inverters (``INVx1_ASAP7_75t_R``). The top places its own flops and
+buffer, two ``BUFx3_ASAP7_75t_L`` port buffers and a clock tree of three
+``INVx1_ASAP7_75t_R`` and one ``BUFx2_ASAP7_75t_R``.
+
+Results
+~~~~~~~
+
+All rows come from one run of the four variants in turn on three cores
+(logs in ``build/wellcase/out_taps_*.log``). An earlier run of the last
+three, each alone on one core, gave the same verdicts. Every block passes
+drc and lvs at its own level.
+
+====================  ==========  ========  ==========================  ===========  ====================
+Case                  Block taps  Top taps  Top's own flops and buffer  Rule         Top: lvs wells
+====================  ==========  ========  ==========================  ===========  ====================
+``taps_top_r``        26 R        108 R     R                           pass         pass
+``taps_top_l``        26 R        108 L     R                           fail, 4      fail, 4
+``taps_both_l``       26 L        108 L     R                           pass         pass
+``taps_top_l_own``    26 R        108 L     L                           fail, 3      fail, 3
+====================  ==========  ========  ==========================  ===========  ====================
+
+Block wells count from the block's first row at y = 0, two rows a well, so
+well K is centred at y = 4.59 + 0.54 K um in the top. Wells 4 to 6 hold only
+fill and taps and pass in every case. In the R-tapped blocks, the logic
+wells hold these masters:
+
+====  ===========  =====================================  ================  ==================
+Well  Centre (um)  Logic masters                          ``taps_top_l``    ``taps_top_l_own``
+====  ===========  =====================================  ================  ==================
+0     4.59         ``DFFHQNx1`` R, ``BUFx2`` R            fail              fail (``BUFx2``)
+1     5.13         ``INVx1`` R                            fail              fail (``INVx1``)
+2     5.67         ``DFFHQNx1`` R                         fail              pass
+3     6.21         ``DFFHQNx1`` R, ``BUFx2`` R            fail              fail (``BUFx2``)
+====  ===========  =====================================  ================  ==================
+
+In ``taps_top_l_own`` the top places its flops as L, so well 2, whose only
+logic is an R flop, holds no master of the top and passes. Wells 0, 1 and 3
+still hold R buffers or inverters that the top's own port and clock cells
+share, and fail. The reports::
+
+  build/wellcase/out_taps_top_r.log:PASS  lvs          7 of 7 items passed, 1 s
+  build/wellcase/out_taps_top_l.log:FAIL  lvs          6 of 7 items passed, 1 s
+          fail wells: 4 n-wells reach no tap (fill every row): 12.96,6.21 um, 12.96,5.67 um,
+            12.96,4.59 um, 12.96,5.13 um
+  build/wellcase/out_taps_both_l.log:PASS  lvs          7 of 7 items passed, 1 s
+  build/wellcase/out_taps_top_l_own.log:FAIL  lvs          6 of 7 items passed, 1 s
+          fail wells: 3 n-wells reach no tap (fill every row): 12.96,6.21 um, 12.96,4.59 um,
+            12.96,5.13 um
+
+The reported points are the centres of whole block wells (x = 12.96 um is the
+middle of the block, from 8.64 to 17.28 um).
+
+The small case follows the rule in every well. An R-tapped block well fails
+in an L-tapped top exactly when it holds a master that the top places, and
+the same block passes with L taps or in an R-tapped top. This is now the
+smallest case: a block of 9 logic cells, whose well 1 fails with two clock
+inverters and 4 taps in it.
+
+Not run: the sign-off runs of the rebuilt tops (a), (b) and (c), which the
+script reaches only after case (p) and the routed partition, and case (p).
+We ran no drc on the tops. The rule column counts each well's masters in the
+block's and top's final DEFs.

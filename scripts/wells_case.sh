@@ -195,6 +195,26 @@ chain_netlist() {
   done
 }
 
+# Every cell of a netlist must reach the layout's DEF with its own master
+kept_masters() {
+  python3 - "$1" "$2" <<'EOF'
+import re
+import sys
+
+netlist_text = open(sys.argv[1]).read()
+wanted = {name: master for master, name in re.findall(r"^\s*(\w+)\s+(\w+)\s*\(\.", netlist_text, re.M)}
+def_text = open(sys.argv[2]).read()
+components = def_text[def_text.index("\nCOMPONENTS"):def_text.index("\nEND COMPONENTS")]
+placed = dict(re.findall(r"^\s*- (\S+) (\S+)", components, re.M))
+changed = [f"{name} {master} became {placed.get(name, 'nothing')}"
+           for name, master in wanted.items() if placed.get(name) != master]
+if not wanted or changed:
+    print(f"wells_case: {len(changed)} of {len(wanted)} netlist cells changed: {', '.join(changed[:5])}")
+    sys.exit(1)
+print(f"wells_case: all {len(wanted)} netlist cells kept their masters")
+EOF
+}
+
 # Variants of the small block, each with features of the partition: a netlist
 # and flow settings of its own in build/wellcase/NAME/src
 variant_sources() {
@@ -270,6 +290,27 @@ EOF
       cp $src/well_block.v $dir/well_block.v
       printf 'export %s\n' "DIE_AREA = 0 0 8.64 3.78" "CORE_AREA = 0 0.27 8.64 3.78" > $dir/settings.mk
       ;;
+    taps_top_r | taps_top_l | taps_both_l | taps_top_l_own)
+      # The first netlist, with the tap master that each level's first
+      # threshold flavour gives: R in both, R in the block and L in the top
+      # as in the project, or L in both. The top's own cells are R, the
+      # block's masters, or L in taps_top_l_own. The top runs without the
+      # repairs too, so that its own cells keep their masters.
+      cp $src/well_block.v $dir/well_block.v
+      : > $dir/settings.mk
+      if [ $1 = taps_both_l ]; then
+        echo "export ASAP7_USE_VT = LVT RVT SLVT" > $dir/settings.mk
+      fi
+      top_vt="LVT RVT SLVT"
+      if [ $1 = taps_top_r ]; then
+        top_vt="RVT LVT SLVT"
+      fi
+      printf 'export %s\n' "ASAP7_USE_VT = $top_vt" "GPL_TIMING_DRIVEN = 0" "SKIP_CTS_REPAIR_TIMING = 1" \
+        "SKIP_INCREMENTAL_REPAIR = 1" > $dir/top_settings.mk
+      if [ $1 = taps_top_l_own ]; then
+        sed 's/_ASAP7_75t_R /_ASAP7_75t_L /' $src/well_top.v > $dir/well_top.v
+      fi
+      ;;
     *)
       echo "wells_case: no variant $1"
       exit 1
@@ -290,7 +331,11 @@ block_variant() {
   cat $dir/src/settings.mk >> $dir/src/block.mk
   printf 'export %s\n' "GPL_TIMING_DRIVEN = 0" "SKIP_CTS_REPAIR_TIMING = 1" "SKIP_INCREMENTAL_REPAIR = 1" \
     >> $dir/src/block.mk
-  sed "s#$case_dir/views#$dir/views#g" $src/top.mk > $dir/src/top.mk
+  local top_netlist=$src/well_top.v
+  if [ -f $dir/src/well_top.v ]; then
+    top_netlist=$dir/src/well_top.v
+  fi
+  sed -e "s#$case_dir/views#$dir/views#g" -e "s#$src/well_top.v#$top_netlist#" $src/top.mk > $dir/src/top.mk
   echo "export ASAP7_USE_VT = RVT LVT SLVT" >> $dir/src/top.mk
   if [ -f $dir/src/top_settings.mk ]; then
     cat $dir/src/top_settings.mk >> $dir/src/top.mk
@@ -308,27 +353,15 @@ block_variant() {
   # The flow's timing repairs swap L and SL cells to R wherever slack allows
   # and remove buffers, so they are off above, and every netlist cell must
   # come out of the flow as it went in
-  python3 - $dir/src/well_block.v $dir/views/well_block.def <<'EOF'
-import re
-import sys
-
-netlist_text = open(sys.argv[1]).read()
-wanted = {name: master for master, name in re.findall(r"^\s*(\w+)\s+(\w+)\s*\(\.", netlist_text, re.M)}
-def_text = open(sys.argv[2]).read()
-components = def_text[def_text.index("\nCOMPONENTS"):def_text.index("\nEND COMPONENTS")]
-placed = dict(re.findall(r"^\s*- (\S+) (\S+)", components, re.M))
-changed = [f"{name} {master} became {placed.get(name, 'nothing')}"
-           for name, master in wanted.items() if placed.get(name) != master]
-if not wanted or changed:
-    print(f"wells_case: {len(changed)} of {len(wanted)} netlist cells changed: {', '.join(changed[:5])}")
-    sys.exit(1)
-print(f"wells_case: all {len(wanted)} netlist cells kept their masters")
-EOF
+  kept_masters $dir/src/well_block.v $dir/views/well_block.def
 
   $run "$PYTHON_EXE" scripts/strip_library_cells.py $dir/views/well_block.gds \
     $dir/views/well_block_cells_referenced.gds \
     --library $asap7/gds/asap7sc7p5t_28_{L,R,SL}_220121a.gds
   layout $dir/src/top.mk $dir/top MACRO_ROWS_HALO_X=1.08 MACRO_ROWS_HALO_Y=1.08
+  if grep -q "^export SKIP_INCREMENTAL_REPAIR" $dir/src/top.mk; then
+    kept_masters $top_netlist $dir/top/results/asap7/well_top/base/6_final.def
+  fi
 
   local clock='"clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}]'
   local rest='"reset": null, "bench": null, "spec": null, "model": null, "macros": [], "platform": "asap7",
@@ -337,7 +370,7 @@ EOF
 {"top": "well_block", "files": ["$dir/src/well_block.v"], "inc": [], $clock, $rest}
 EOF
   cat > $dir/src/well_top.json <<EOF
-{"top": "well_top", "files": ["$dir/src/well_block.v", "$src/well_top.v"], "inc": [], $clock, $rest}
+{"top": "well_top", "files": ["$dir/src/well_block.v", "$top_netlist"], "inc": [], $clock, $rest}
 EOF
   local black_box=""
   if grep -q fakeram_256x128 $dir/src/well_block.v; then
@@ -363,7 +396,7 @@ design = "$dir/src/well_top.json"
 
 $black_box
 [files]
-synth = "$src/well_top.v"
+synth = "$top_netlist"
 def = "$dir/top/results/asap7/well_top/base/6_final.def"
 gds = "$dir/top/results/asap7/well_top/base/6_final.gds"
 
@@ -388,7 +421,7 @@ EOF
   grep -H "lvs\|drc\|wells\|not checked" $case_dir/out_${name}_block.log $case_dir/out_$name.log
 }
 
-variants="vt dense macro scan offset wide"
+variants="vt dense macro scan offset wide taps_top_r taps_top_l taps_both_l taps_top_l_own"
 if [ -n "$variant_only" ]; then
   block_variant "$variant_only"
   exit 0
