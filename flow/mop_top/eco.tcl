@@ -22,8 +22,12 @@ report_tns -min -digits 1
 
 # Cells already placed stay put; only new and resized cells move
 remove_fillers
+set hold_args {}
+if {[info exists ::env(ECO_HOLD_ARGS)] && $::env(ECO_HOLD_ARGS) ne ""} {
+  set hold_args [list -hold_args $::env(ECO_HOLD_ARGS)]
+}
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" {*}$hold_args
 
 puts "ECO after"
 report_worst_slack -max -digits 1
