@@ -12,6 +12,9 @@ TOP_ECO_MODES ?= func bist shift capture
 TOP_ECO_ROUNDS ?= 3
 TOP_ECO_HOLD_MARGIN ?= 2
 TOP_ECO_SETUP_MARGIN ?= 10
+# laypnr's hold repair keeps hold in hand at ends that meet narrowly; in the
+# routed rounds it pads only the ends that miss
+TOP_ECO_HOLD_ARGS ?= -hold_missed_only
 TOP_ECO_CHECK_CPUS ?= 9 10 11 12 13 14
 TOP_ECO_LIBS = $(call top_corner_libs,$(1)) $(TOP_PART_VIEWS)/mop_part_$(2).lib
 TOP_ECO_FILL = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
@@ -61,7 +64,7 @@ eco-top:
 	  next=$$((round + 1)); \
 	  ECO_LIBS_SS="$(call TOP_ECO_LIBS,SS,slow)" ECO_LIBS_TT="$(call TOP_ECO_LIBS,TT,typical)" ECO_LIBS_FF="$(call TOP_ECO_LIBS,FF,fast)" \
 	    ECO_IN=$(TOP_ECO)/round$$round.odb ECO_OUT=$(TOP_ECO)/round$$next.odb ECO_SPEF=$(TOP_ECO)/round$$round.spef \
-	    ECO_SDC=constraints/mop_top/layout.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_SDC=constraints/mop_top/layout.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(TOP_ECO_HOLD_ARGS)" \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PLATFORM_DIR=$(ASAP7) TOP_FLOW=flow/mop_top \
 	    ECO_DONT_USE="$(TOP_FLOW_DONT_USE)" ECO_FILL_CELLS="$(TOP_ECO_FILL)" \
 	    $(TOP_PIN) $(PNR) -exit -no_init -threads $(TOP_CORES) flow/mop_top/eco.tcl > $(TOP_ECO)/round$$next.log 2>&1 \
