@@ -18,8 +18,9 @@ source [file join [file dirname [info script]] core_ports.sdc]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set test_port_option -add_delay
   source [file join [file dirname [info script]] test_ports.sdc]
-  # The raw rst_n path to the handshake outputs takes shift's 10 ns here.
-  # With the functional 943 ps against the test outputs' 4 ns budget, it
-  # could never be met, and repair then resized cells across the whole spine.
-  set_max_delay 10000 -from [get_ports rst_n] -to [get_ports {lw_ready[*] ro_valid ro_credit_ready}]
+  # The raw rst_n paths count against the test clock's budgets at 10 ns in
+  # shift and capture. Against the functional 943 ps and the test outputs'
+  # 4 ns they could never be met, and repair then resized cells across the
+  # whole spine, so layout leaves them to those modes.
+  set_false_path -setup -from [get_ports rst_n] -to [get_clocks scan_clk]
 }
