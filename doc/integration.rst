@@ -138,6 +138,27 @@ budgets in place of the mean clock arrival. At this commit ``func`` and
 both. Scan capture (``capture.sdc``) is timed in the flat runs but is not one
 of the hand-off modes.
 
+With a 0 ps minimum delay outside, every input port register needs hold
+cells inside the macro. The budget counts from the reference register's
+early clock arrival and the port register is captured on its late one, 5%
+apart over the whole tree with no common-path credit, plus the 8 ps hold
+uncertainty. The top carries 1,195 hold cells for this, most of them on the
+lane-write inputs. They would go if the sender held each input for at least
+the time below after the clock's mean arrival, as measured on the routed top
+at commit 9c47456 without its hold cells, worst port at the binding corner.
+This is a note on where the cells come from, not a budget: the macro meets
+hold with 0 ps.
+
+================  ====================  =============================
+Ports             Mode                  Hold after the mean arrival
+================  ====================  =============================
+``lw_*``          func, bist            75 ps (SS)
+``lw_*``          shift                 92 ps (SS)
+``scan_in``       func, bist            58 ps (SS)
+``scan_in``       shift                 75 ps (SS)
+``apb_*``         func, bist            25 ps (TT)
+================  ====================  =============================
+
 Supply
 ------
 
