@@ -48,7 +48,7 @@ read_verilog [lindex [dict get $levels mop_part] 0]
 read_verilog [lindex [dict get $levels mop_top] 0]
 link_design mop_top
 
-set partitions [lsort [lmap cell [get_cells u_part*] { get_full_name $cell }]]
+set partitions [lsort [lmap cell [get_cells * -filter "ref_name == mop_part"] { get_full_name $cell }]]
 if {[llength $partitions] != 4} { fail "found [llength $partitions] partition copies, not 4" }
 
 proc read_parasitics {} {

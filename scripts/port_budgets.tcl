@@ -46,7 +46,7 @@ read_verilog [lindex [dict get $levels mop_part] 0]
 read_verilog [lindex [dict get $levels mop_top] 0]
 link_design mop_top
 
-set partitions [lsort [lmap cell [get_cells u_part*] { get_full_name $cell }]]
+set partitions [lsort [lmap cell [get_cells * -filter "ref_name == mop_part"] { get_full_name $cell }]]
 if {$partitions ne {u_part0 u_part1 u_part2 u_part3}} { fail "partition copies are {$partitions}" }
 
 proc read_parasitics {} {
