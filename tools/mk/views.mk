@@ -14,13 +14,13 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 # Routed database, GDS and the flow's last constraints of each level
 HANDOFF_DATABASE_mop_part = $(PART_RESULTS)/6_final.odb
-HANDOFF_DATABASE_mop_top  = $(TOP_RESULTS)/6_final.odb
+HANDOFF_DATABASE_mop_top  = $(TOP_ECO_RESULTS)/6_final.odb
 HANDOFF_GDS_mop_part      = $(PART_FINAL)/mop_part.gds
 HANDOFF_GDS_mop_top       = $(TOP_FINAL)/mop_top.gds
 HANDOFF_DEF_mop_part      = $(PART_FINAL)/mop_part.def
 HANDOFF_DEF_mop_top       = $(TOP_FINAL)/mop_top.def
 HANDOFF_STAGE_SDC_mop_part = $(firstword $(wildcard $(PART_RESULTS)/6_final.sdc) $(PART_RESULTS)/6_1_fill.sdc)
-HANDOFF_STAGE_SDC_mop_top  = $(firstword $(wildcard $(TOP_RESULTS)/6_final.sdc) $(TOP_RESULTS)/6_1_fill.sdc)
+HANDOFF_STAGE_SDC_mop_top  = $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.sdc) $(TOP_ECO_RESULTS)/6_1_fill.sdc)
 
 # Cell libraries of one corner in every threshold voltage, with the staging
 # macro; the top also takes the partition's new view
