@@ -11,7 +11,8 @@ registers do is specified in the Interface specification. This note collects
 what the chip team needs on top of that.
 
 The top is not signed off yet (see Known limits). Its figures below come
-from its full sign-off run at commit 238e301.
+from release 1.1 (commit 2cb77b7, ``doc/release-1.1.rst``) unless they name
+another run. The pins and the partition are those of release 1.0.
 
 Pins
 ----
@@ -49,16 +50,16 @@ Clocks
 Clock                     Period    Insertion        Insertion        Insertion
                                     at SS (ps)       at TT (ps)       at FF (ps)
 ========================  ========  ===============  ===============  ===============
-``clk``                   943 ps    501 to 761       358 to 554       279 to 436
-``pclk``                  10 ns     644 to 689       440 to 474       324 to 349
-``scan_clk``              10 ns     508 to 785       362 to 569       280 to 447
+``clk``                   943 ps    548 to 747       389 to 534       300 to 416
+``pclk``                  10 ns     645 to 690       441 to 475       324 to 351
+``scan_clk``              10 ns     555 to 771       393 to 549       302 to 427
 ========================  ========  ===============  ===============  ===============
 
 The mean arrival at the registers, which the port budgets count from, is
-708.2, 508.8 and 395.8 ps for ``clk``, 677.5, 465.1 and 342.9 ps for
-``pclk``, and 721.6, 516.2 and 400.1 ps for ``scan_clk`` (SS, TT, FF, from
-the top's sign-off run at commit 238e301). The views are those of ``make
-handoff`` at commit bc5c9dc.
+694.7, 497.0 and 385.6 ps for ``clk``, 678.5, 465.9 and 343.7 ps for
+``pclk``, and 708.2, 504.5 and 390.0 ps for ``scan_clk`` (SS, TT, FF, from
+the top's sign-off run of release 1.1, commit 2cb77b7). The views are those
+of ``make handoff`` of that release.
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the APB bridge
 crosses between them inside the macro. ``scan_clk`` is used only with
@@ -145,7 +146,8 @@ apart over the whole tree with no common-path credit, plus the 8 ps hold
 uncertainty. The top carries 1,195 hold cells for this, most of them on the
 lane-write inputs. They would go if the sender held each input for at least
 the time below after the clock's mean arrival, as measured on the routed top
-at commit 9c47456 without its hold cells, worst port at the binding corner.
+of release 1.1 (commit 2cb77b7; the layout of commit 9c47456 is the same)
+without its hold cells, worst port at the binding corner.
 This is a note on where the cells come from, not a budget: the macro meets
 hold with 0 ps.
 
@@ -178,8 +180,8 @@ Level          Limit       Drop       Run
 =============  ==========  =========  ======================================
 ``mop_part``   1.0%        0.73%      sign-off at commit a2168b9
                                       (VDD 0.40%, VSS 0.73%)
-``mop_top``    2.0%        1.51%      full sign-off at commit 238e301
-                                      (VDD 1.50%, VSS 1.51%)
+``mop_top``    2.0%        1.50%      sign-off of release 1.1
+                                      (VDD 1.50%, VSS 1.50%)
 =============  ==========  =========  ======================================
 
 Test

@@ -32,3 +32,6 @@ top-spine-80-grid,mop_top,6_final,,,,147,0,14902,28615,top-spine-80.rst
 top-clock-eco,mop_top,6_final,17.3,0,6.8,0,0,3307,25864,top-clock-eco.rst
 release-1.0-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.0.rst
 release-1.0-top,mop_top,6_final,17.3,0,6.8,,0,,25864,release-1.0.rst
+top-partition-clock,mop_top,6_final,110.7,0,6.1,0,0,3093,23603,top-partition-clock.rst
+release-1.1-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.1.rst
+release-1.1-top,mop_top,6_final,110.7,0,6.1,,0,3093,23603,release-1.1.rst

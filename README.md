@@ -11,72 +11,88 @@ BIST on all 24 SRAMs and full scan.
 
 ![Routed top mop_top](doc/images/mop_top.png)
 
-*The routed top (358.02 x 364.5 um): four partitions with their placement
-(blue) and clock trees (gold), the east pair mirrored, the eight ring SRAMs
-(green) in the 80 um spine, and the pin edges (red). More pictures are in
-`doc/images/`.*
+*The routed top of release 1.1 (commit 2cb77b7, 358.02 x 364.5 um): four
+partitions with their placement (blue) and clock trees (gold), the east pair
+mirrored, the eight ring SRAMs (green) in the 80 um spine, and the pin edges
+(red). In `doc/images/`, from the same run: `mop_part.png` (the routed
+partition, unchanged since 1.0) and `mop_top_congestion.png` (the top's
+first global route).*
 
 ## Status
 
-**Release 1.0 is commit 56ede64.** Every figure below comes from one run of
+**Release 1.1 is commit 2cb77b7.** Every figure below comes from one run of
 `make signoff` on a clean clone of that commit with an empty build folder
 (layout, ECO, sign-off with `--record` at both levels, the project's own
-checks and tests: 14 of 14 steps passed in 40 min 36 s), the `--release`
+checks and tests: 14 of 14 steps passed in 50 min 51 s), the `--release`
 runs of both levels on that build, and `make handoff` from it. The log
-excerpts are in `runs/release-1.0.rst`, and the release notes in
-`doc/release-1.0.rst`.
+excerpts are in `runs/release-1.1.rst`, and the release notes, with a table
+of what changed against 1.0, in `doc/release-1.1.rst`. Release 1.0 is
+commit 56ede64 (`doc/release-1.0.rst`), which still rebuilds with `make
+signoff`.
 
-## Release 1.0
+## Release 1.1
 
 | Level | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
 |---|---|---|
 | `mop_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed |
 | `mop_top` | SIGNOFF OPEN: 28 passed, lvs open | SIGNOFF FAIL: 29 passed, lvs failed (the same row; nothing may be open under the release bars) |
 
+Release 1.1 changes the top's layout only; the RTL, the testbench, the
+partition and every sign-off constraint are those of 1.0. The top's clock
+tree is now judged on global-route estimates: each partition's clock pin
+gets a short delay chain and the ring's write gate moves up the tree, so
+the partitions' registers and the write-data registers sit near the spine's
+mean clock arrival once routed. With a layout constraint that could never
+be met taken out, and the layout's hold repairs padding only ends that
+miss, the spine's hold cells fell from 3,836 to 1,401, the partition
+boundary's from 1,680 to 63 (`runs/top-partition-clock.rst`).
+
 - **Closed:** everything but one row. Setup, hold, port register skew, IR
   drop, DRC, equivalence, gate simulation, coverage, mutants and the levels
   check pass at both levels; flat timing of both levels meets in all twelve
   mode and corner pairs; the hand-off views pass their checks
-  (`doc/handoff-1.0-manifest.txt`).
-- **Open:** `mop_top:lvs:wells`, a `tool:` row of `signoff/pending`. The
-  check reports 1,168 partition n-wells without a tap; its verdict follows
-  the tap cell's master (the partition's R against the top's L, the same
-  shapes), not the layout (`runs/wells-cut.rst`). The project's own per-well
-  tap count on the top's merged GDS stands in and passes (`make well-taps`,
-  in `make signoff`). So the top is **not signed off** by the sign-off
-  command; see Open items.
+  (`doc/handoff-1.1-manifest.txt`).
+- **Open:** `mop_top:lvs:wells`, a `tool:` row of `signoff/pending`, read
+  again on this layout with the sign-off command at version 1.6d. The check
+  reports 1,168 partition n-wells without a tap; its verdict follows the tap
+  cell's master (the partition's R against the top's L, the same shapes),
+  not the layout, and a block of nine logic cells shows the same
+  (`runs/wells-cut.rst`). The project's own per-well tap count on the top's
+  merged GDS stands in and passes (`make well-taps`, in `make signoff`). So
+  the top is **not signed off** by the sign-off command; see Open items.
 
 The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze), apart
-from the assertion `a_fill_holds` added to `mop_drain.sv` for this release,
+from the assertion `a_fill_holds` added to `mop_drain.sv` for release 1.0,
 which leaves the synthesized netlist byte-identical.
 
 ## Targets and results
 
 Each figure names the run that made it. "Release run" is `make signoff` at
-commit 56ede64 (layout and sign-off both made there; `runs/release-1.0.rst`),
-which reproduced every figure of the earlier runs exactly. Timing figures
+commit 2cb77b7 (layout and sign-off both made there; `runs/release-1.1.rst`).
+The 1.0 figures are in `doc/release-1.0.rst` and, side by side with these,
+in `doc/release-1.1.rst`. Timing figures
 rest on the kit's typical-only SRAM model, derated 10%, so they are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +30.3 ps, hold +11.0 ps in func, bist and shift | release run, partition sign-off |
-| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +17.3 ps at SS, hold +6.8 ps at FF, in func, bist and shift | release run, top sign-off (`runs/top-clock-eco.rst` for how) |
+| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +110.7 ps at SS, hold +6.1 ps at FF, in func, bist and shift | release run, top sign-off (`runs/top-clock-eco.rst` and `runs/top-partition-clock.rst` for how) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
 | Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | release run: top sign-off and `make eco-top` |
-| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 29.4 / 24.9 / 23.0 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
-| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +16.9 ps at SS, hold +6.8 ps at FF; shift hold +3.5 ps at FF; every loaded net annotated; every partition port group met (tightest +23.0 ps) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
-| Utilization | partitions 52%, spine 50% | partition 51.3%, spine 48.3%, routed | `make check-part` and `make check-top` in the release run (`runs/part-outline-139.rst` for the outline) |
+| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 22.0 / 22.9 / 22.3 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +29.9 ps at SS, hold +6.1 ps at FF; shift hold +6.1 ps at FF; every loaded net annotated; every partition port group met (tightest +81.2 ps of setup at SS; the drain data groups +122.3, +130.8, +130.3 and +185.5 ps) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
+| Utilization | partitions 52%, spine 50% | partition 51.3%, spine 47.6%, routed | `make check-part` and `make check-top` in the release run (`runs/part-outline-139.rst` for the outline) |
 | Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
-| SLVT share | at most 35% | partition 2.3%, spine 20.5% | `make check-part` and `make check-top` in the release run |
-| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.50%, VSS 1.51%; partition VDD 0.40%, VSS 0.73% | release run, both sign-off runs |
+| SLVT share | at most 35% | partition 2.3%, spine 14.2% | `make check-part` and `make check-top` in the release run |
+| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.50%, VSS 1.50%; partition VDD 0.40%, VSS 0.73% | release run, both sign-off runs |
 | Scan chains with clock gating | at most 300 flops a chain | partition 48 of 255 or 256; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed | release run: `make scan-top` (`runs/top-scan-domains.rst`) |
 | BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | release run: `make test-bist` and `make test-bist-netlist`, 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (`runs/bist-netlist.rst`) |
 | Lane write to staging, every partition | at most 8 edges | 6 | release run: `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | release run: `make test-probe` |
 | Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` in both sign-off runs of the release run |
-| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 172,116: 36,563 a partition (2,210 hold cells, 6.0%), 25,864 spine (3,836 hold cells, 14.8%) | release run, both sign-off runs (hold cells: instances named hold* in its DEFs); `doc/plan.rst`, Sizes |
+| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 169,855: 36,563 a partition (2,210 hold cells, 6.0%), 23,603 spine (1,401 hold cells, 5.9%; 3,836 at 1.0) | release run, both sign-off runs (hold cells: instances named hold* in its DEFs); `doc/plan.rst`, Sizes |
 | `die_area_um2` | partition at most 25,020, top at most 130,500 | 25,020 and 130,498 | release run, both sign-off runs |
 | Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
 
@@ -137,16 +153,26 @@ project's own misses under keys without a colon.
   marker) the same well passes. A partition n-well fails exactly when it
   holds a logic cell of a master that the top also places, and that rule
   predicts the counts exactly (`runs/wells-cut.rst`,
-  `scripts/wells_cut.sh`). The design is not changed for it. The project's
+  `scripts/wells_cut.sh`). A small block of nine logic cells follows the
+  same rule well for well: with R taps it fails in a small top with L taps,
+  and passes with L taps or in an R-tapped top (`scripts/wells_case.sh`).
+  The design is not changed for it. The project's
   own per-well tap count on the top's merged GDS stands in (`make
   well-taps`, in `make signoff`): 2,630 n-wells with 2 to 9 taps each. It is
   seen to fail on a GDS with one n-well's taps removed (`make
   well-taps-probe`).
-- The largest class of the top's hold cells, the partitions' `dr_data`
-  into the ring's write-data register (1,680 cells), is padded rather than
-  removed at its cause (`runs/top-clock-eco.rst`).
-- Mutant survivors of the release run: at the partition 23, 106, 108 and
-  111, at the top 98 (the bars pass: 29 of 30 and 17 of 20 at the
+- The spine keeps 1,195 hold cells on port inputs and 63 on the partition
+  boundary, most on the partitions' scan inputs. Both come from the
+  specification's 0 ps minimum input delay against a capture 5% later over
+  the whole tree; `doc/integration.rst` gives the sender hold time that
+  would remove them (a note, not a budget).
+- The layout's hold repairs at global route and in the routed ECO pad only
+  the ends that miss (`tools/`). At release 1.1 the ECO's round 0 missed
+  hold on about 25 scan inputs of `u_part0` by up to 18.2 ps and round 1
+  mended them with 32 cells; a layout change that puts more ends near zero
+  can take more rounds.
+- Mutant survivors of the release run, the same draw as at 1.0: at the
+  partition 23, 106, 108 and 111, at the top 98 (the bars pass: 29 of 30 and 17 of 20 at the
   partition, 30 of 30 and 19 of 20 at the top). 108 and 98 are the drain's
   held copy of the last vertex block (`mop_drain.sv`, `last_word_block`)
   stuck loading, and 23 the same load condition inverted (for
@@ -158,5 +184,4 @@ project's own misses under keys without a colon.
   counts at the grant). 106 (the reset of the drain's `empty` flag) and 111
   (the BIST write enable of one staging macro stuck on) change behaviour
   only where no legal input reaches, by the reasoning in
-  `doc/release-1.0.rst`; none of this is proved. Until this release the
-  README listed only the top's survivor.
+  `doc/release-1.0.rst`; none of this is proved.
