@@ -80,7 +80,8 @@
       "+test=reset_both",
       "+test=bist",
       "+test=apb",
-      "+test=random +seed=3 +malformed"
+      "+test=random +seed=3 +malformed",
+      "+test=bist_fault +disturb_macro=u_part0.u_staging.g_macro[0].u_sram.u_macro +disturb_aggressor=244 +disturb_victim=251 +disturb_bit=77 +stuck_macro=u_part2.u_staging.g_macro[2].u_sram.u_macro +stuck_addr=247 +stuck_bit=5 +stuck_value=0"
     ]
   },
   "spec": "doc/interface.rst",

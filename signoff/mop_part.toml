@@ -8,6 +8,7 @@ gds = "build/part/final/mop_part.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tests/models/fakeram_256x128.sv"
 
 [[mode]]
 name = "func"

@@ -9,6 +9,7 @@ gds = "build/top/final/mop_top.gds"
 
 [[macro]]
 name = "fakeram_256x128"
+model = "tests/models/fakeram_256x128.sv"
 
 [[macro]]
 name = "mop_part"

@@ -1211,6 +1211,7 @@ module mop_tb;
 
   task automatic test_reset_core();
     int transfer;
+    longint rows_before;
     bit [31:0] data;
     bit slverr;
     bit abandoned;
@@ -1286,7 +1287,43 @@ module mop_tb;
       repeat (rng.range(0, 12)) @(posedge clk);
     end
 
+    // The pin falls 3 to 17 edges after the end-of-workgroup beat is accepted.
+    // Behind the reset synchronizer and pipeline, the reset then reaches the
+    // partition before the grant, at the edge after the grant's arrival, and at
+    // each edge after that into the drain's first rows. In the third kind the
+    // empty workgroup is granted two edges after the first one.
+    step("rst_n around the grant of a workgroup, of an empty one, and of both in turn");
     traffic_stop = 1'b1;
+    wait_idle();
+    in_order = 1'b1;
+    for (int offset = 3; offset <= 17; offset++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        int eows;
+        eows = eow_log.size();
+        if (kind != 1)
+          dispatch(stim.workgroup(rng.range(16, 64), rng.range(8, 40)));
+        if (kind != 0)
+          dispatch(stim.empty());
+        while (eow_log.size() == eows)
+          @(posedge clk);
+        repeat (offset) @(posedge clk);
+        core_reset_now(0.5);
+        wait_core_ready();
+
+        // nothing made before the reset may leave after it
+        rows_before = rows_out;
+        repeat (40) @(posedge clk);
+        if (rows_out != rows_before)
+          fail($sformatf("%0d rows left after rst_n with no workgroup sent since",
+                         rows_out - rows_before));
+        dispatch(stim.workgroup(rng.range(1, 32), rng.range(1, 32)));
+        dispatch(stim.empty());
+        dispatch(stim.workgroup(rng.range(1, 32), rng.range(0, 32)));
+        dispatch(stim.workgroup(0, rng.range(1, 32)));
+        wait_idle();
+      end
+    end
+
     final_checks();
   endtask
 
@@ -1413,8 +1450,10 @@ module mop_tb;
     final_checks();
   endtask
 
-  // BIST: poll until the request is resolved, checking lw_ready stays low while an engine runs
-  task automatic bist_wait(output bit [31:0] status, input int limit);
+  // BIST: poll until the request is resolved, checking lw_ready stays low while an engine runs.
+  // The running signature is held to the clean path only for the engines in clean_engines.
+  task automatic bist_wait(output bit [31:0] status, input int limit,
+                           input bit [4:0] clean_engines = 5'h1F);
     bit [31:0] data;
     longint start;
     bit was_busy;
@@ -1435,7 +1474,8 @@ module mop_tb;
           fail("BIST_STATUS busy and done together");
         engine = rng.range(0, 4);
         apb_read(BIST_SIG0 + 12'(4 * engine), data);
-        if (!mop_model::on_clean_path(engine == 4 ? 512 : 256, data) && !sig_reported) begin
+        if (clean_engines[engine] && !mop_model::on_clean_path(engine == 4 ? 512 : 256, data)
+            && !sig_reported) begin
           fail($sformatf("running signature %0d is %h, which a clean run never holds", engine, data));
           sig_reported = 1'b1;
         end
@@ -1625,6 +1665,61 @@ module mop_tb;
     apb_expect(BIST_FAIL, 32'h0, 32'h00FF_FFFF, "BIST_FAIL after rst_n");
     for (int k = 0; k < 5; k++)
       dispatch(stim.workgroup(rng.range(0, 80), rng.range(0, 80)));
+    final_checks();
+  endtask
+
+  // A read-disturb fault in staging macro 0 of u_part0, placed by the run's
+  // plusargs for the macro model: a pure read of address 244 inverts bit 77 of
+  // address 251. Both addresses lie above the last staging row (240), so the
+  // traffic around the BIST run never touches them. With the aggressor below
+  // the victim, March C- takes the pair through these steps:
+  //   up (r0, w1): r 244 sets the victim bit, r0 at 251 reads 1 (flagged)
+  //   up (r1, w0): r 244 clears it, r1 at 251 reads 0 (flagged)
+  //   down (r0, w1): r0 at 251 passes, then r 244 clears the bit just written
+  //   down (r1, w0): r1 at 251 reads 0 (flagged), then r 244 sets the bit
+  //   up r0: r 244 clears it before r0 at 251, which passes
+  // The fault shows only while the engine's reads write nothing: a read that
+  // also wrote the expected value would drive the bit lines and hide it.
+  // The run also holds read bit 5 of address 247 in staging macro 2 of u_part2
+  // at 0, which every r1 of that address shows, so the flag of a macro other
+  // than the first and an engine that writes both values are both seen.
+  task automatic test_bist_fault();
+    bit [31:0] status;
+    bit [31:0] data;
+    set_prompt_setup();
+    in_order = 1'b1;
+    valid_pct = 100;
+    power_up();
+    for (int k = 0; k < 4; k++)
+      dispatch(stim.workgroup(rng.range(1, 240), rng.range(1, 256)));
+    wait_idle();
+
+    step("BIST with a read-disturb fault in staging macro 0 of u_part0 and a stuck bit in macro 2 of u_part2");
+    apb_write(BIST_CTRL, 32'h1);
+    bist_wait(status, 30000, 5'h1A);
+    if (status[3:0] !== 4'h2)
+      fail($sformatf("faulty BIST run: BIST_STATUS %h, expected done without pass", status));
+    apb_expect(BIST_FAIL, 32'h0000_0401, 32'h00FF_FFFF,
+               "faulty BIST run: BIST_FAIL flags macro 0 of u_part0 and macro 2 of u_part2 alone");
+    for (int e = 0; e < 3; e += 2) begin
+      apb_read(BIST_SIG0 + 12'(4 * e), data);
+      if (data === mop_model::clean_signature(256))
+        fail($sformatf("faulty BIST run: signature %0d is %h, the clean value", e, data));
+    end
+    for (int e = 1; e < 5; e++) begin
+      if (e == 2)
+        continue;
+      apb_read(BIST_SIG0 + 12'(4 * e), data);
+      if (data !== mop_model::clean_signature(e == 4 ? 512 : 256))
+        fail($sformatf("faulty BIST run: signature %0d is %h, a clean run gives %h", e, data,
+                       mop_model::clean_signature(e == 4 ? 512 : 256)));
+    end
+    check_quiet_registers("after the faulty BIST run");
+
+    step("Traffic in every slot after the run");
+    dispatch(stim.full());
+    for (int k = 0; k < 4; k++)
+      dispatch(stim.workgroup(rng.range(0, 100), rng.range(0, 100)));
     final_checks();
   endtask
 
@@ -1939,6 +2034,7 @@ module mop_tb;
       "reset_apb":  test_reset_apb();
       "reset_both": test_reset_both();
       "bist":       test_bist();
+      "bist_fault": test_bist_fault();
       "apb":        test_apb();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
