@@ -39,3 +39,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
+
+# The partition alone, driven at its own ports with inputs that the spine
+# never produces, such as a grant in the last cycle of a reset
+[[extra_bench]]
+top = "mop_part_tb"
+files = ["tests/part/mop_part_tb.sv"]
+plusargs = ["+test=reset_grant", "+test=grant_spacing", "+test=errors", "+test=bist", "+test=random +seed=1", "+test=random +seed=2"]
