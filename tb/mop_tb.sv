@@ -1516,6 +1516,41 @@ module mop_tb;
       check_bist_clean(status, interrupt ? 32'hE : 32'hA, label);
   endtask
 
+  // Every engine starts 16 edges after lw_ready falls and applies one March
+  // operation an edge, so a partition's 2,560 operations end about 2,576 edges
+  // after the drop, half way through the ring's 5,120. The partition signatures
+  // are read from 32 edges after that, last partition first, while the ring
+  // engine still runs, and must hold their clean final values by then.
+  task automatic bist_partition_pace();
+    bit [31:0] status;
+    bit [31:0] data;
+    longint limit;
+    @(posedge pclk);
+    watch_drop = 1'b1;
+    apb_write(BIST_CTRL, 32'h1);
+    limit = cycle + 100;
+    while (watch_drop && cycle < limit)
+      @(posedge clk);
+    if (watch_drop) begin
+      fail("pace run: lw_ready never fell after the request");
+      watch_drop = 1'b0;
+    end
+    while (cycle < ready_drop_edge + 16 + 10 * 256 + 32)
+      @(posedge clk);
+    for (int e = 3; e >= 0; e--) begin
+      apb_read(BIST_SIG0 + 12'(4 * e), data);
+      if (data !== mop_model::clean_signature(256))
+        fail($sformatf("signature %0d is %h %0d edges after lw_ready fell, %h once its 2,560 operations are done",
+                       e, data, cycle - ready_drop_edge, mop_model::clean_signature(256)));
+    end
+    apb_read(BIST_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("BIST_STATUS %h %0d edges after lw_ready fell, while the ring engine should still run",
+                     status, cycle - ready_drop_edge));
+    bist_wait(status, 30000);
+    check_bist_clean(status, 32'hA, "pace run");
+  endtask
+
   task automatic test_bist();
     bit [31:0] status;
     bit [31:0] signature[5];
@@ -1612,6 +1647,9 @@ module mop_tb;
       if (data !== signature[e])
         fail($sformatf("signature %0d changed between runs: %h then %h", e, signature[e], data));
     end
+
+    step("Partition signatures final half way through the ring engine's run");
+    bist_partition_pace();
 
     step("rst_n in the middle of a BIST run");
     apb_write(BIST_CTRL, 32'h1);
