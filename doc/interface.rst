@@ -336,7 +336,11 @@ up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0. A 0
 writes all-zero words, a 1 all-one words. The partition's engine walks the
 256 staging addresses with all four macros as one 512-bit word. The ring's
 engine walks the 512 ring rows in order (even rows in half 0, odd rows in half
-1), one half at a time, as the ring read path does.
+1), one half at a time, as the ring read path does. Every engine starts 16
+edges after ``lw_ready`` falls and applies one March operation a cycle, so a
+partition's engine has done its 2,560 operations, and holds its final
+signature, about 2,576 edges after ``lw_ready`` falls, half way through the
+ring's 5,120.
 
 Every read is compared after the functional capture flop. A mismatch in bits
 ``128k+127:128k`` flags macro ``k`` (in the ring, macro ``4h+k`` of half
