@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe model flow-part flow-top eco-top flat-top handoff well-taps"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe model flow-part flow-top eco-top flat-top handoff well-taps"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -31,7 +31,7 @@ ci-top:
 	$(MAKE) --no-print-directory early-top
 
 # Continuous integration: every step runs, and the summary line counts them.
-CI_STEPS := signoff-quick ci-part ci-top
+CI_STEPS := signoff-quick proofs ci-part ci-top
 
 .PHONY: ci
 ci:
@@ -50,7 +50,7 @@ ci:
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
   signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top port-budgets \
-  test-bist test-bist-netlist test-probe bench-random
+  test-bist test-bist-netlist test-probe bench-random proofs proofs-probe
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:
@@ -75,6 +75,55 @@ signoff-top:
 
 signoff-top-own:
 	$(MAKE) --no-print-directory scan-top reset-top
+
+# Proofs that the drain mutants 23 and 108 of the partition's mutant draw
+# change no port of the partition under its input contract, and 98 of the
+# top's (108's change in u_part2) no port of the top under its input rules
+# (tests/formal, runs/mutant-proofs.rst). The mutants are patches of
+# rtl/mop_drain.sv. The RTL's concurrent drain-hold assertion is
+# taken out of the copies, because the prover does not read that form; the
+# proof states and proves the same property. Each probe drops one assumption
+# and passes only when the prover then finds a trace in which the drains'
+# outputs differ. An undecided or timed-out proof fails.
+FORMAL := $(BUILD)/formal
+FORMAL_PROOFS := drain_proof:m23 drain_proof:m108 drain_proof:cover top_proof:m98 top_proof:top_cover
+FORMAL_PROBES := drain_proof:m23_probe drain_proof:m108_probe top_proof:m98_probe
+FORMAL_SECONDS ?= 1800
+
+.PHONY: proofs proofs-probe formal-src
+formal-src:
+	@rm -rf $(FORMAL)/src && mkdir -p $(FORMAL)/src
+	@cp rtl/*.sv tests/formal/*.sv tests/formal/*.svh $(FORMAL)/src/
+	@for number in 23 108; do \
+	  cp rtl/mop_drain.sv $(FORMAL)/src/m$$number.sv; \
+	  patch -s $(FORMAL)/src/m$$number.sv tests/formal/m$$number.patch || { echo "formal-src: patch m$$number failed"; exit 1; }; \
+	done
+	@cp rtl/mop_input.sv $(FORMAL)/src/mop_input_open.sv
+	@patch -s $(FORMAL)/src/mop_input_open.sv tests/formal/spine_open.patch || { echo "formal-src: patch spine_open failed"; exit 1; }
+	@for file in mop_drain m23 m108; do \
+	  before=$$(wc -l < $(FORMAL)/src/$$file.sv); \
+	  sed -i '/a_fill_holds: assert property/,/else \$$error/d' $(FORMAL)/src/$$file.sv; \
+	  after=$$(wc -l < $(FORMAL)/src/$$file.sv); \
+	  if [ $$((before - after)) -ne 3 ]; then echo "formal-src: $$file.sv: the drain-hold assertion was not found as three lines"; exit 1; fi; \
+	done
+
+proofs: formal-src
+	@fail=0; for item in $(FORMAL_PROOFS); do \
+	  file=$${item%%:*}; task=$${item##*:}; \
+	  (cd $(FORMAL)/src && timeout $(FORMAL_SECONDS) sby -f $(CURDIR)/tests/formal/$$file.sby -d ../$$task $$task) > $(FORMAL)/$$task.log 2>&1; \
+	  seconds=$$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\)).*/\1/p' $(FORMAL)/$$task.log); \
+	  if grep -q "DONE (PASS" $(FORMAL)/$$task.log; then echo "proofs: $$task passed in $$seconds s:$$(grep -o 'successful proof by k-induction\|reached cover statement' $(FORMAL)/$$task.log | sort | uniq -c | tr -s ' ')"; \
+	  else echo "proofs: $$task did not pass, see $(FORMAL)/$$task.log"; tail -5 $(FORMAL)/$$task.log; fail=1; fi; \
+	done; test $$fail -eq 0
+
+proofs-probe: formal-src
+	@fail=0; for item in $(FORMAL_PROBES); do \
+	  file=$${item%%:*}; task=$${item##*:}; \
+	  (cd $(FORMAL)/src && timeout $(FORMAL_SECONDS) sby -f $(CURDIR)/tests/formal/$$file.sby -d ../$$task $$task) > $(FORMAL)/$$task.log 2>&1; \
+	  if grep -q "DONE (FAIL" $(FORMAL)/$$task.log && grep -q "failed assertion .* at drain_compare.svh" $(FORMAL)/$$task.log; then \
+	    echo "proofs-probe: $$task fails as it should ($$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\)).*/\1/p' $(FORMAL)/$$task.log) s): $$(grep -o 'failed assertion .* step [0-9]*' $(FORMAL)/$$task.log | head -1)"; \
+	  else echo "proofs-probe: $$task did not fail on the claim, see $(FORMAL)/$$task.log"; tail -5 $(FORMAL)/$$task.log; fail=1; fi; \
+	done; test $$fail -eq 0
 
 # The project's own per-well tap count on the top's merged GDS, through the
 # partitions too. It stands in for the sign-off command's lvs wells item at
