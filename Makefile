@@ -50,7 +50,7 @@ ci:
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
   signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top port-budgets \
-  test-bist test-bist-netlist test-probe bench-random proofs proofs-probe
+  test-bist test-bist-netlist test-probe bench-random proofs proofs-probe layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:
@@ -124,6 +124,15 @@ proofs-probe: formal-src
 	    echo "proofs-probe: $$task fails as it should ($$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\)).*/\1/p' $(FORMAL)/$$task.log) s): $$(grep -o 'failed assertion .* step [0-9]*' $(FORMAL)/$$task.log | head -1)"; \
 	  else echo "proofs-probe: $$task did not fail on the claim, see $(FORMAL)/$$task.log"; tail -5 $(FORMAL)/$$task.log; fail=1; fi; \
 	done; test $$fail -eq 0
+
+# Checksums that identify the layout of both levels: the DEFs' sha256 and the
+# GDS streams' sha256 with their dates set to zero (scripts/gds_digest.py),
+# because the stream writer stamps the time and two builds of one layout
+# otherwise differ.
+.PHONY: layout-digests
+layout-digests:
+	@sha256sum $(BUILD)/part/final/mop_part.def $(BUILD)/top/final/mop_top.def $(BUILD)/part/final/mop_part.gds $(BUILD)/top/final/mop_top.gds
+	@$(PYTHON_EXE) scripts/gds_digest.py $(BUILD)/part/final/mop_part.gds $(BUILD)/top/final/mop_top.gds
 
 # The project's own per-well tap count on the top's merged GDS, through the
 # partitions too. It stands in for the sign-off command's lvs wells item at
