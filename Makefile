@@ -82,9 +82,11 @@ signoff-top-own:
 # (tests/formal, runs/mutant-proofs.rst). The mutants are patches of
 # rtl/mop_drain.sv. The RTL's concurrent drain-hold assertion is
 # taken out of the copies, because the prover does not read that form; the
-# proof states and proves the same property. Each probe drops one assumption
-# and passes only when the prover then finds a trace in which the drains'
-# outputs differ. An undecided or timed-out proof fails.
+# proof states and proves the same property. Each probe runs a check on a
+# variant that a legal input distinguishes (an assumption dropped, or at the
+# top a spine whose ready ignores the end of a workgroup) and passes only when
+# the prover then finds a trace in which the drains' outputs differ. An
+# undecided or timed-out proof fails.
 FORMAL := $(BUILD)/formal
 FORMAL_PROOFS := drain_proof:m23 drain_proof:m108 drain_proof:cover top_proof:m98 top_proof:top_cover
 FORMAL_PROBES := drain_proof:m23_probe drain_proof:m108_probe top_proof:m98_probe
