@@ -35,3 +35,5 @@ release-1.0-top,mop_top,6_final,17.3,0,6.8,,0,,25864,release-1.0.rst
 top-partition-clock,mop_top,6_final,110.7,0,6.1,0,0,3093,23603,top-partition-clock.rst
 release-1.1-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.1.rst
 release-1.1-top,mop_top,6_final,110.7,0,6.1,,0,3093,23603,release-1.1.rst
+release-1.2-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.2.rst
+release-1.2-top,mop_top,6_final,110.7,0,6.1,,0,3093,23603,release-1.2.rst

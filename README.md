@@ -11,7 +11,8 @@ BIST on all 24 SRAMs and full scan.
 
 ![Routed top mop_top](doc/images/mop_top.png)
 
-*The routed top of release 1.1 (commit 2cb77b7, 358.02 x 364.5 um): four
+*The routed top of release 1.1 (commit 2cb77b7, 358.02 x 364.5 um; release
+1.2 builds the same layout): four
 partitions with their placement (blue) and clock trees (gold), the east pair
 mirrored, the eight ring SRAMs (green) in the 80 um spine, and the pin edges
 (red). In `doc/images/`, from the same run: `mop_part.png` (the routed
@@ -20,46 +21,66 @@ first global route).*
 
 ## Status
 
-**Release 1.1 is commit 2cb77b7.** Every figure below comes from one run of
+**Release 1.2 is commit 8e772b3.** Every figure below comes from one run of
 `make signoff` on a clean clone of that commit with an empty build folder
 (layout, ECO, sign-off with `--record` at both levels, the project's own
-checks and tests: 14 of 14 steps passed in 50 min 51 s), the `--release`
+checks, tests and proofs: 17 of 17 steps passed in 63 min 53 s), the `--release`
 runs of both levels on that build, and `make handoff` from it. The log
-excerpts are in `runs/release-1.1.rst`, and the release notes, with a table
-of what changed against 1.0, in `doc/release-1.1.rst`. Release 1.0 is
-commit 56ede64 (`doc/release-1.0.rst`), which still rebuilds with `make
-signoff`.
+excerpts are in `runs/release-1.2.rst`, and the release notes, with a table
+of every mutant survivor and its answer, in `doc/release-1.2.rst`. Releases
+1.1 (commit 2cb77b7, `doc/release-1.1.rst`) and 1.0 (commit 56ede64,
+`doc/release-1.0.rst`) still rebuild with `make signoff`.
 
-## Release 1.1
+## Release 1.2
 
 | Level | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
 |---|---|---|
 | `mop_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed |
 | `mop_top` | SIGNOFF OPEN: 28 passed, lvs open | SIGNOFF FAIL: 29 passed, lvs failed (the same row; nothing may be open under the release bars) |
 
-Release 1.1 changes the top's layout only; the RTL, the testbench, the
-partition and every sign-off constraint are those of 1.0. The top's clock
-tree is now judged on global-route estimates: each partition's clock pin
-gets a short delay chain and the ring's write gate moves up the tree, so
-the partitions' registers and the write-data registers sit near the spine's
-mean clock arrival once routed. With a layout constraint that could never
-be met taken out, and the layout's hold repairs padding only ends that
-miss, the spine's hold cells fell from 3,836 to 1,401, the partition
-boundary's from 1,680 to 63 (`runs/top-partition-clock.rst`).
+Release 1.2 changes the verification only. The RTL, constraints, layout
+scripts and limits are those of 1.1, and so is the layout: both DEFs are
+byte-identical to 1.1's, and the GDS streams match once their dates are set
+to zero (`make layout-digests`). The five mutants that survived at 1.1 are
+now each caught by a test or proved unobservable under legal inputs:
 
-- **Closed:** everything but one row. Setup, hold, port register skew, IR
-  drop, DRC, equivalence, gate simulation, coverage, mutants and the levels
-  check pass at both levels; flat timing of both levels meets in all twelve
-  mode and corner pairs; the hand-off views pass their checks
-  (`doc/handoff-1.1-manifest.txt`).
+- Partition 111 (the BIST write enable of the first staging macro stuck on)
+  is caught by the new bench run `test=bist_fault`, which places a
+  read-disturb fault and a stuck bit in the macros' simulation model.
+- Partition 106 (the drain's `empty` flag without its reset) shows only to
+  a grant in the last cycle of a reset, which the partition's specification
+  allows and the spine never sends. The new bench of the partition alone
+  (`tests/part/mop_part_tb.sv`) catches it; the sign-off command counts that
+  bench outside the release bars, so under them 106 still survives.
+- Partition 23 and 108 and top 98 (the drain's copies of its last block
+  numbers, loaded at the wrong time) are proved unobservable with
+  SymbiYosys k-induction (`make proofs`): at the partition under its input
+  contract from the interface specification, at the top under the top's own
+  reset and mode rules with that contract proved at `u_part2`. Each proof is
+  seen to fail on a variant that a legal input distinguishes (`make
+  proofs-probe`). They stay survivors in the sign-off command's count,
+  which judges them with free inputs (`runs/mutant-proofs.rst`).
+
+A second draw (`--seed 2`) probed the bench: on the 1.1 bench the
+partition caught 25 of 30, below the bar; on this release's, 27 of 30 and
+19 of 20 (18 of 20 by the design's own bench alone), the top 30 of 30 and
+19 of 20. Four of that draw's survivors
+(partition 2, 4 and 11, top 93) are listed with reasons in
+`doc/release-1.2.rst`, not answered by a test or a proof.
+
+- **Closed:** everything but one row, as at 1.1. Setup, hold, port register
+  skew, IR drop, DRC, equivalence, gate simulation, coverage, mutants and
+  the levels check pass at both levels; flat timing of both levels meets in
+  all twelve mode and corner pairs; the hand-off views pass their checks
+  (`doc/handoff-1.2-manifest.txt`).
 - **Open:** `mop_top:lvs:wells`, a `tool:` row of `signoff/pending`, read
-  again on this layout with the sign-off command at version 1.6d. The check
-  reports 1,168 partition n-wells without a tap; its verdict follows the tap
-  cell's master (the partition's R against the top's L, the same shapes),
-  not the layout, and a block of nine logic cells shows the same
-  (`runs/wells-cut.rst`). The project's own per-well tap count on the top's
-  merged GDS stands in and passes (`make well-taps`, in `make signoff`). So
-  the top is **not signed off** by the sign-off command; see Open items.
+  again with the sign-off command at version 1.6d: 1,168 partition n-wells
+  without a tap, as at 1.1. Its verdict follows the tap cell's master (the partition's R against the top's L, the
+  same shapes), not the layout, and a block of nine logic cells shows the
+  same (`runs/wells-cut.rst`). The project's own per-well tap count on the
+  top's merged GDS stands in and passes (`make well-taps`, in `make
+  signoff`). So the top is **not signed off** by the sign-off command; see
+  Open items.
 
 The RTL is frozen at commit `11bd72f` (`doc/plan.rst`, RTL freeze), apart
 from the assertion `a_fill_holds` added to `mop_drain.sv` for release 1.0,
@@ -68,9 +89,10 @@ which leaves the synthesized netlist byte-identical.
 ## Targets and results
 
 Each figure names the run that made it. "Release run" is `make signoff` at
-commit 2cb77b7 (layout and sign-off both made there; `runs/release-1.1.rst`).
-The 1.0 figures are in `doc/release-1.0.rst` and, side by side with these,
-in `doc/release-1.1.rst`. Timing figures
+commit 8e772b3 (layout and sign-off both made there; `runs/release-1.2.rst`),
+whose layout and figures equal release 1.1's. The 1.0 figures are in
+`doc/release-1.0.rst` and, side by side with the 1.1 ones, in
+`doc/release-1.1.rst`. Timing figures
 rest on the kit's typical-only SRAM model, derated 10%, so they are
 estimates.
 
@@ -103,7 +125,7 @@ estimates.
 | `doc/` | Specification (`plan.rst`, `interface.rst`), design review, protocol models |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking top-level testbench and reference model |
-| `tests/` | BIST, scan and latency probe tests, simulation models, and their inputs in `tests/cases/` |
+| `tests/` | BIST, scan and latency probe tests, the bench of the partition alone (`tests/part/`), the mutant proofs (`tests/formal/`), simulation models, and their inputs in `tests/cases/` |
 | `model/` | Murphi models of the ring, allocator and credits (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `bist`, `shift`, and `capture` at the top) |
 | `flow/` | Floorplan, pins, macros, power grid and stage hooks of each level |
@@ -118,20 +140,24 @@ The sign-off command `signoff` judges the design; only its SIGNOFF PASS is
 sign-off. The synthesis, layout, simulation and equivalence tools, their
 versions and which step each one runs are in `tools/README.rst`. The layout
 runs in OpenROAD-flow-scripts on the ASAP7 platform in `$FLOW_HOME`.
-Verilator builds the testbench for sign-off. Murphi models need the Debian
-package `rumur`.
+Verilator builds the testbench for sign-off. The mutant proofs need
+SymbiYosys with Yosys, its yosys-slang front end and the Yices solver, all
+installed on the build machine. Murphi models need the Debian package
+`rumur`.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: quick sign-off (lock, design, bench, mutants, coverage), the partition's flow through global placement with equivalence, the early sign-off and the floorplan check, and the top's synthesis and early sign-off. Prints `N passed, N failed`. |
+| `make ci` | The test command: quick sign-off (lock, design, bench, mutants, coverage), the mutant proofs, the partition's flow through global placement with equivalence, the early sign-off and the floorplan check, and the top's synthesis and early sign-off. Prints `N passed, N failed`. |
 | `make signoff` | Both levels from a clean checkout to GDS (the top through its ECO stage), the sign-off command at each level, flat timing and the project's own tests (outside CI) |
 | `make eco-top` | ECO rounds on the routed top: extraction, every mode at SS, TT and FF, repair and incremental routing until all meet |
 | `make clocks-top` | The top's port register groups and clock domains at SS, TT and FF, and its hold cells by path class |
 | `make flat-top` | Flat timing of both levels on their sign-off netlists and parasitics |
 | `make handoff` | The hand-off views of both levels into `build/handoff`, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
+| `make proofs`, `make proofs-probe` | The proofs that mutants 23, 108 and 98 change no port under legal inputs, with cover tasks; and each proof's check failing on a variant that a legal input distinguishes (`runs/mutant-proofs.rst`) |
+| `make layout-digests` | The DEFs' checksums and the GDS streams' checksums with their dates zeroed, which identify the layout |
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
 | `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
@@ -171,17 +197,16 @@ project's own misses under keys without a colon.
   hold on about 25 scan inputs of `u_part0` by up to 18.2 ps and round 1
   mended them with 32 cells; a layout change that puts more ends near zero
   can take more rounds.
-- Mutant survivors of the release run, the same draw as at 1.0: at the
-  partition 23, 106, 108 and 111, at the top 98 (the bars pass: 29 of 30 and 17 of 20 at the
-  partition, 30 of 30 and 19 of 20 at the top). 108 and 98 are the drain's
-  held copy of the last vertex block (`mop_drain.sv`, `last_word_block`)
-  stuck loading, and 23 the same load condition inverted (for
-  `last_prim_block`): the fill counts
-  they copy never change during a drain, so no legal input shows them. The
-  assertion `a_fill_holds` in `mop_drain.sv` fails any run in which a count
-  moves during a drain, so a change to that behaviour fails the bench
-  (`scripts/drain_hold_probe.sh` shows it firing on RTL that clears the
-  counts at the grant). 106 (the reset of the drain's `empty` flag) and 111
-  (the BIST write enable of one staging macro stuck on) change behaviour
-  only where no legal input reaches, by the reasoning in
-  `doc/release-1.0.rst`; none of this is proved.
+- Mutant survivors of the release draw, the same draw as at 1.0 and 1.1:
+  partition 23 and 108 and top 98 survive in the sign-off command's count
+  and are proved unobservable under legal inputs (`make proofs`,
+  `runs/mutant-proofs.rst`); partition 106 survives under the release bars
+  and is caught by the bench of the partition alone. The bars pass: 29 of 30 and 19 of 20 at the partition (18 of 20 by the design's own bench alone, which binds at a release), 30 of 30 and 19 of 20 at the top.
+- Four survivors of the second draw (`--seed 2`), partition 2, 4 and 11 and
+  top 93, are not answered by a test or a proof. No port differed from the
+  design's in any cycle of any bench run, and `doc/release-1.2.rst` gives
+  why no legal input should show them; none of this is proved. Partition
+  11 sits in lane 15 of the assembler's partial rows, which by the same
+  reading is never used: 512 registers and 16 clock gates of each partition
+  would then serve no function. This is not proved, and the RTL is frozen,
+  so they stay.
