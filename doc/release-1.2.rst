@@ -84,11 +84,15 @@ are those of the *Interface specification*):
   after the reset, which the design drops. The partition accepts and drops a
   grant while ``rst_n`` is low (Partition ``mop_part``, Reset), so the
   shortest legal sequence is a reset of 8 cycles with ``dr_grant`` high in
-  its last cycle. In the top it cannot happen: the spine's grant register is
-  itself held in reset for at least the last six reset edges the partition
-  sees (Reset, minimum lengths), and the new case in ``test=reset_core``,
+  its last cycle. In the top it cannot happen: the spine's grant register
+  is reset with the spine, one edge behind the partition, and the core reset
+  lasts at least 8 cycles (Reset, minimum lengths), so the grant that
+  reaches the drain is low for at least the last six of its reset edges (a
+  simulation probe of the top, not kept, showed six). The new case in
+  ``test=reset_core``,
   which drops the reset pin at every edge from 3 to 17 after an
-  end-of-workgroup beat, leaves the mutant alive.
+  end-of-workgroup beat, leaves the mutant alive. This is not proved at the
+  top.
 - 111 needs a macro fault that a pure read sets off, because with the
   mutant every BIST access to that macro is also a write of the expected
   value, and the macro reads before it writes. The simulation model of the
