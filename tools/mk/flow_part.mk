@@ -45,7 +45,7 @@ PART_RESULTS  := $(PART_FLOW_DIR)/results/asap7/mop_part/base
 PART_ORFS = $(PART_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/mop_part/config.mk WORK_HOME=$(PART_FLOW_DIR) \
   OPENROAD_EXE=$(shell command -v $(PNR)) NUM_CORES=$(PART_THREADS) \
-  DONT_USE_CELLS="$(PART_FLOW_DONT_USE)"
+  DONT_USE_CELLS="$(PART_FLOW_DONT_USE)" ROUTE_TOOL_TCL=$(CURDIR)/tools/hooks/part_repair.tcl
 
 PART_SYNTH_STEPS := do-yosys-canonicalize do-yosys do-1_synth
 PART_FLOOR_STEPS := do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
