@@ -1,9 +1,14 @@
-# Scan chains reordered by clock leaf, once the tree is built. Each chain
-# keeps its flops, but those on one leaf net now follow each other, so only
-# the steps between leaves see clock skew and need hold cells. Leaves keep
-# the order of their mean position along the first chain.
+# Scan chains stitched again once the tree is built. A shift step between
+# two flops on different clock leaves sees their skew, and a step into a
+# leaf that the clock reaches later than the one it leaves needs hold cells.
+# So the flops are dealt to the chains a whole leaf at a time, the leaves
+# taken in the order of their height as the chains' pins are, and each
+# chain runs through its leaves from the latest clock arrival at the fast
+# corner to the earliest. Every chain keeps its length, so its inversion
+# and the top's flush are unchanged.
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The flop whose scan input a net reaches through buffers, or the output port
 proc shift_next {net} {
@@ -38,60 +43,126 @@ proc remove_unloaded {net} {
   }
 }
 
-set record [open $::env(RESULTS_DIR)/4_scan_chains.tsv w]
-puts $record "chain\tflops\tinverted\tfirst\tlast"
+# Chains as stitched after placement
+set chains {}
 set steps_before 0
-set steps_after 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
   set head [[[lindex [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] 0] getInst] findITerm Y]
+  set tail [[lindex [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] 0] getInst]
   set order {}
   set next [shift_next [$head getNet]]
   while {[lindex $next 0] eq "flop"} {
-    set inst [lindex $next 1]
-    lappend order $inst
-    set next [shift_next [[$inst findITerm QN] getNet]]
+    lappend order [lindex $next 1]
+    set next [shift_next [[[lindex $next 1] findITerm QN] getNet]]
   }
   if {[lindex $next 0] ne "port" || [[lindex $next 1] getName] ne "scan_out\[$chain\]"} {
     error "scan_reorder.tcl: chain $chain does not end on scan_out\[$chain\]"
   }
-
-  # Leaves in the order of their mean position
-  set leaves [dict create]
-  set position 0
   set previous ""
   foreach inst $order {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend leaves $leaf [list $position $inst]
+    set leaf [[$inst findITerm CLK] getNet]
     if {$leaf ne $previous} { incr steps_before }
     set previous $leaf
-    incr position
   }
-  set ranked {}
-  dict for {leaf members} $leaves {
-    set mean [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / double([llength $members])}]
-    lappend ranked [list $mean [lmap member $members { lindex $member 1 }]]
-  }
-  set order [concat {*}[lmap group [lsort -real -index 0 $ranked] { lindex $group 1 }]]
-  incr steps_after [dict size $leaves]
+  lappend chains [list $chain [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox] $head $tail $order]
+}
+if {![llength $chains]} {
+  error "scan_reorder.tcl: no scan chains"
+}
 
-  # Stitch again in the new order
-  set shift_net [$head getNet]
+# Leaves with their flops, centre and clock arrival at the fast corner
+set members [dict create]
+foreach entry $chains {
+  foreach inst [lindex $entry 4] {
+    dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+}
+set leaves {}
+dict for {leaf flops} $members {
+  set x 0.0
+  set y 0.0
+  foreach inst $flops {
+    lassign [$inst getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  set count [llength $flops]
+  set arrival [clock_arrival [get_pins "[[lindex $flops 0] getName]/CLK"] fast]
+  set flops [lmap key [lsort -integer -index 0 [lmap inst $flops { list [lindex [$inst getLocation] 0] $inst }]] { lindex $key 1 }]
+  lappend leaves [list [expr {$y / $count}] [expr {$x / $count}] $arrival $flops]
+}
+
+# Leaves dealt by height to the chains in the order of their pins, each chain
+# taking as many flops as it had
+set flops [concat {*}[lmap leaf [lsort -real -index 0 $leaves] { lindex $leaf 3 }]]
+set arrival_of [dict create]
+foreach leaf $leaves {
+  foreach inst [lindex $leaf 3] { dict set arrival_of $inst [lindex $leaf 2] }
+}
+set by_pin [lsort -integer -index 1 [lmap entry $chains { list [lindex $entry 0] [[lindex $entry 1] yMin] }]]
+set first 0
+set dealt [dict create]
+foreach pair $by_pin {
+  set chain [lindex $pair 0]
+  set size [llength [lindex [lsearch -inline -index 0 -integer $chains $chain] 4]]
+  dict set dealt $chain [lrange $flops $first [expr {$first + $size - 1}]]
+  incr first $size
+}
+
+# Within a chain, the latest leaf first; the sort is stable, so a leaf's
+# flops stay together from west to east
+set record [open $::env(RESULTS_DIR)/4_scan_chains.tsv w]
+puts $record "chain\tflops\tinverted\tfirst\tlast"
+set steps_after 0
+set rising 0
+set orders [dict create]
+foreach entry $chains {
+  lassign $entry chain box head tail
+  set keyed [lmap inst [dict get $dealt $chain] { list [dict get $arrival_of $inst] $inst }]
+  set order [lmap key [lsort -real -decreasing -index 0 $keyed] { lindex $key 1 }]
+
+  set previous ""
+  set previous_arrival ""
   foreach inst $order {
-    set shift_in [$inst findITerm SI]
-    set old [$shift_in getNet]
-    $shift_in disconnect
-    $shift_in connect $shift_net
-    remove_unloaded $old
-    set shift_net [[$inst findITerm QN] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$leaf ne $previous} {
+      incr steps_after
+      if {$previous_arrival ne "" && [dict get $arrival_of $inst] > $previous_arrival} { incr rising }
+    }
+    set previous $leaf
+    set previous_arrival [dict get $arrival_of $inst]
   }
-  set tail [[lindex [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] 0] getInst]
-  set old [[$tail findITerm A] getNet]
-  [$tail findITerm A] disconnect
-  [$tail findITerm A] connect $shift_net
-  remove_unloaded $old
 
+  dict set orders $chain $order
   puts $record [join [list $chain [llength $order] [expr {[llength $order] % 2}] \
     [[lindex $order 0] getName] [[lindex $order end] getName]] \t]
 }
 close $record
-puts "Scan chains: $chain chains reordered by clock leaf, $steps_before leaf changes before, $steps_after after"
+
+# Stitch in the new order. Every shift input lets go first, since flops move
+# between chains, and the buffers left on the old shift paths go last.
+set old_nets {}
+foreach entry $chains {
+  lassign $entry chain box head tail
+  foreach inst [dict get $orders $chain] {
+    set shift_in [$inst findITerm SI]
+    lappend old_nets [[$shift_in getNet] getName]
+    $shift_in disconnect
+  }
+  lappend old_nets [[[$tail findITerm A] getNet] getName]
+  [$tail findITerm A] disconnect
+}
+foreach entry $chains {
+  lassign $entry chain box head tail
+  set shift_net [$head getNet]
+  foreach inst [dict get $orders $chain] {
+    [$inst findITerm SI] connect $shift_net
+    set shift_net [[$inst findITerm QN] getNet]
+  }
+  [$tail findITerm A] connect $shift_net
+}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { remove_unloaded $net }
+}
+puts "Scan chains: [llength $chains] chains stitched again by clock leaf, $steps_before leaf changes before, $steps_after after, $rising into a later leaf"

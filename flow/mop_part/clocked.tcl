@@ -9,6 +9,9 @@ estimate_parasitics -placement
 
 source flow/common/macro_clock.tcl
 
+# Gated trees
+source flow/mop_part/tree_edits.tcl
+
 # Staging macro clocks. Each macro's clock is to arrive SRAM_CLOCK_LEAD ps
 # before the mean clock of the registers that drive its inputs, judged at the
 # fast corner, where the macro's 50 ps hold binds. Each macro gets a clock
@@ -53,7 +56,11 @@ foreach inst [$block getInsts] {
 # Scan chains by clock leaf
 source flow/common/scan_reorder.tcl
 
-# Repair with the tree in place
+# Repair with the tree in place, with the layout tool's own repair settings
+# where the make include names them
+if {[info exists ::env(ROUTE_TOOL_TCL)] && $::env(ROUTE_TOOL_TCL) ne ""} {
+  source $::env(ROUTE_TOOL_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -53,5 +53,9 @@ export POST_CTS_TCL           = flow/mop_part/clocked.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PART_LAYOUT_SDC        = constraints/mop_part/layout.sdc
 export SRAM_CLOCK_LEAD        = 50
+export GATE_LEAF_SINKS        = 40
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL   = flow/mop_part/pre_route.tcl
