@@ -127,6 +127,13 @@ proofs-probe: formal-src
 	  else echo "proofs-probe: $$task did not fail on the claim, see $(FORMAL)/$$task.log"; tail -5 $(FORMAL)/$$task.log; fail=1; fi; \
 	done; test $$fail -eq 0
 
+# Hold cells of a routed partition by class: scan-in, port input, macro input
+# and other (scripts/hold_classes.py)
+HOLD_DEF ?= $(BUILD)/part/final/mop_part.def
+.PHONY: hold-classes
+hold-classes:
+	python3 scripts/hold_classes.py $(HOLD_DEF) $(addprefix --lef ,$(PART_LEFS))
+
 # Checksums that identify the layout of both levels: the DEFs' sha256 and the
 # GDS streams' sha256 with their dates set to zero (scripts/gds_digest.py),
 # because the stream writer stamps the time and two builds of one layout
