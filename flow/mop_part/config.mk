@@ -43,8 +43,9 @@ export POST_GLOBAL_PLACE_TCL  = flow/mop_part/placed.tcl
 # Clock tree. The tree is built from BUFx12 on M5's resistance, with the
 # staging macros' clock pins held off it and rejoined early (clock.tcl,
 # clocked.tcl). Timing is repaired only after the port budgets follow the
-# tree, so the stock repair inside the tree step is skipped. The 262 clock
-# gates keep most leaf clusters well under 30 sinks.
+# tree, so the stock repair inside the tree step is skipped. A clock gate
+# with at most GATE_LEAF_SINKS registers (one assembler word) then drives
+# them through one leaf buffer (tree_edits.tcl).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
