@@ -100,9 +100,11 @@ formal-src:
 	  cp rtl/mop_drain.sv $(FORMAL)/src/m$$number.sv; \
 	  patch -s $(FORMAL)/src/m$$number.sv tests/formal/m$$number.patch || { echo "formal-src: patch m$$number failed"; exit 1; }; \
 	done
+	@cp rtl/mop_drain.sv $(FORMAL)/src/lane15_drain.sv
+	@patch -s $(FORMAL)/src/lane15_drain.sv tests/formal/lane15_drain.patch || { echo "formal-src: patch lane15_drain failed"; exit 1; }
 	@cp rtl/mop_input.sv $(FORMAL)/src/mop_input_open.sv
 	@patch -s $(FORMAL)/src/mop_input_open.sv tests/formal/spine_open.patch || { echo "formal-src: patch spine_open failed"; exit 1; }
-	@for file in mop_drain m23 m108; do \
+	@for file in mop_drain m23 m108 lane15_drain; do \
 	  before=$$(wc -l < $(FORMAL)/src/$$file.sv); \
 	  sed -i '/a_fill_holds: assert property/,/else \$$error/d' $(FORMAL)/src/$$file.sv; \
 	  after=$$(wc -l < $(FORMAL)/src/$$file.sv); \
