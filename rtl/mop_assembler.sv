@@ -31,7 +31,7 @@ module mop_assembler
 
   // Partial rows
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
-    for (genvar l = 0; l < LANES; l++) begin : g_word
+    for (genvar l = 0; l < LANES - 1; l++) begin : g_word
       logic                 word_clk;
       logic [LANE_BITS-1:0] word;
 
@@ -48,6 +48,9 @@ module mop_assembler
 
       assign partial[s][l] = word;
     end
+
+    // Never read: a beat that fills lane 15 completes the row from its own lanes, and a drained partial row ends below it
+    assign partial[s][LANES-1] = '0;
   end
 
   // Shared selection: the beat's stream while filling, the drained row's stream while draining
