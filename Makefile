@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe model flow-part flow-top eco-top flat-top handoff well-taps"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 model flow-part flow-top eco-top flat-top handoff well-taps"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -50,7 +50,7 @@ ci:
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
   signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top port-budgets \
-  test-bist test-bist-netlist test-probe bench-random proofs proofs-probe layout-digests
+  test-bist test-bist-netlist test-probe bench-random proofs proofs-probe proofs-lane15 layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:
@@ -86,13 +86,16 @@ signoff-top-own:
 # variant that a legal input distinguishes (an assumption dropped, or at the
 # top a spine whose ready ignores the end of a workgroup) and passes only when
 # the prover then finds a trace in which the drains' outputs differ. An
-# undecided or timed-out proof fails.
+# undecided or timed-out proof fails. proofs-lane15 proves that no port of the
+# partition reads lane 15 of the release 1.2 assembler's partial rows, which
+# the current RTL no longer holds; its probe drains one lane more of a
+# partial row.
 FORMAL := $(BUILD)/formal
 FORMAL_PROOFS := drain_proof:m23 drain_proof:m108 drain_proof:cover top_proof:m98 top_proof:top_cover
 FORMAL_PROBES := drain_proof:m23_probe drain_proof:m108_probe top_proof:m98_probe
 FORMAL_SECONDS ?= 1800
 
-.PHONY: proofs proofs-probe formal-src
+.PHONY: proofs proofs-probe proofs-lane15 formal-src
 formal-src:
 	@rm -rf $(FORMAL)/src && mkdir -p $(FORMAL)/src
 	@cp rtl/*.sv tests/formal/*.sv tests/formal/*.svh $(FORMAL)/src/
@@ -102,6 +105,8 @@ formal-src:
 	done
 	@cp rtl/mop_drain.sv $(FORMAL)/src/lane15_drain.sv
 	@patch -s $(FORMAL)/src/lane15_drain.sv tests/formal/lane15_drain.patch || { echo "formal-src: patch lane15_drain failed"; exit 1; }
+	@cp rtl/mop_assembler.sv $(FORMAL)/src/lane15_assembler.sv
+	@patch -s $(FORMAL)/src/lane15_assembler.sv tests/formal/lane15_assembler.patch || { echo "formal-src: patch lane15_assembler failed"; exit 1; }
 	@cp rtl/mop_input.sv $(FORMAL)/src/mop_input_open.sv
 	@patch -s $(FORMAL)/src/mop_input_open.sv tests/formal/spine_open.patch || { echo "formal-src: patch spine_open failed"; exit 1; }
 	@for file in mop_drain m23 m108 lane15_drain; do \
@@ -124,10 +129,18 @@ proofs-probe: formal-src
 	@fail=0; for item in $(FORMAL_PROBES); do \
 	  file=$${item%%:*}; task=$${item##*:}; \
 	  (cd $(FORMAL)/src && timeout $(FORMAL_SECONDS) sby -f $(CURDIR)/tests/formal/$$file.sby -d ../$$task $$task) > $(FORMAL)/$$task.log 2>&1; \
-	  if grep -q "DONE (FAIL" $(FORMAL)/$$task.log && grep -q "failed assertion .* at drain_compare.svh" $(FORMAL)/$$task.log; then \
+	  if grep -q "DONE (FAIL" $(FORMAL)/$$task.log && grep -q "failed assertion .* at \(drain_compare\|lane15_claim\)\.svh" $(FORMAL)/$$task.log; then \
 	    echo "proofs-probe: $$task fails as it should ($$(sed -n 's/.*summary: Elapsed clock time .*(\([0-9]*\)).*/\1/p' $(FORMAL)/$$task.log) s): $$(grep -o 'failed assertion .* step [0-9]*' $(FORMAL)/$$task.log | head -1)"; \
 	  else echo "proofs-probe: $$task did not fail on the claim, see $(FORMAL)/$$task.log"; tail -5 $(FORMAL)/$$task.log; fail=1; fi; \
 	done; test $$fail -eq 0
+
+# The lane-15 proof takes 7 to 9 minutes, too long for CI, so it runs with
+# its probe (1 to 3 minutes) only in make signoff.
+proofs-lane15:
+	@fail=0; \
+	$(MAKE) --no-print-directory proofs FORMAL_PROOFS=lane15_proof:lane15 || fail=1; \
+	$(MAKE) --no-print-directory proofs-probe FORMAL_PROBES=lane15_proof:lane15_probe || fail=1; \
+	test $$fail -eq 0
 
 # Checksums that identify the layout of both levels: the DEFs' sha256 and the
 # GDS streams' sha256 with their dates set to zero (scripts/gds_digest.py),
