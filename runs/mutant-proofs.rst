@@ -228,6 +228,127 @@ step  lw_valid  lw_slot  lw_eow  part2 lw_valid  dr_grant  row_valid  stream  de
 40    0         0        0       0               0         1          14      0       2       1     1
 ====  ========  =======  ======  ==============  ========  =========  ======  ======  ======  ====  ======
 
+Lane 15 of the partial rows
+---------------------------
+
+Partition mutant 11 of the second draw (``signoff run --only mutants
+--seed 2``, *Release 1.2 notes*, Second draw) never enables the clock gate
+of lane 15 of stream 10's partial row in ``mop_assembler.sv``, and no bench
+run shows it.
+That register is never read. A beat that writes lane 15 completes its row,
+and the completed row takes every lane from the beat's offset upwards from
+the beat itself. A partial row that is drained ends below lane 15, and the
+drain zeroes the lanes past its count. The assembler now keeps partial words
+and clock gates for lanes 0 to 14 only, and lane 15 of a partial row is a
+constant zero, which saves 512 flip-flops and 16 clock gates per partition.
+
+``make proofs-lane15`` proves this reading on the release 1.2 assembler,
+which ``tests/formal/lane15_assembler.patch`` restores from the current one
+when the sources are staged, so the register that the mutant changes is
+still there. The proof top (``tests/formal/lane15_proof.sv``) holds two
+copies of ``mop_part``, ``dut`` and ``twin``, on the same inputs:
+
+- Every partial word of both assemblers is cut free. Lanes 0 to 14 are
+  assumed equal in the two copies, and lane 15 may take any value in each
+  copy in every cycle.
+- The twin's lane pipeline takes the design's outputs. The design's rotated
+  lane data (``turned_data``) is cut free, so the claim holds for any data
+  that reaches the assembler.
+- The twin's staging macros return the design's read data. In exchange the
+  proof asserts that both copies access the macros alike (enable, write,
+  address, and write data on a write).
+- Both copies start in the same state, two edges into the power-up reset.
+
+The claim (``tests/formal/lane15_claim.svh``) is that every output port of
+the two copies agrees in every cycle after the power-up reset has acted,
+with ``dr_data`` compared as the row that its register loads, in the cycles
+in which it loads. A register whose value never changes a port can be
+removed. ``tests/formal/lane15_lemmas.svh`` adds, besides the partition
+lemmas of ``part_lemmas.svh``: a row written to staging takes lane 15 from
+the beat; a captured partial row has at most 15 lanes and is not a BIST
+read; the copies differ only in lane 15 of the staging write-data and
+capture registers and of the drain's output register; where they differ,
+staging does not write, the drain keeps at most 15 lanes and the BIST engine
+takes no read; and BIST and drains stay apart.
+
+The assumptions are the partition's input contract and power-up reset of
+the drain proofs (tables above), and one rule that keeps BIST apart from
+drains:
+
+======================================================  ============================
+Assumption (with ``rst_n`` high)                        Section
+======================================================  ============================
+``bist_start`` only in a cycle with ``dr_grant`` low    Partition ``mop_part``,
+and no drain running. A drain runs from the cycle       Behaviour
+after the edge that samples ``dr_grant`` to the cycle
+before the one with ``dr_last`` high.
+``dr_grant`` only in a cycle with ``bist_busy`` low     Partition ``mop_part``,
+that is not one of the two cycles after a cycle with    Behaviour
+``bist_start`` high
+======================================================  ============================
+
+``bist_busy`` rises three edges after ``bist_start`` (the input register,
+the engine, the output register), so together the two rules keep every
+grant out of a BIST run. The rule is needed because the staging capture
+register takes the parked partial row (``wdata``) on a partial capture, and
+the engine compares and folds that register. A BIST read that met a partial
+capture would carry lane 15 into ``bist_fail`` and ``bist_sig``.
+
+The rule is not proved at the top. The spine keeps it through its BIST
+start sequence (*Interface specification*, APB interface and registers),
+which starts the engines only when no slot holds a workgroup and no grant is
+in progress, and holds ``lw_ready`` low while they run. The top proof of
+mutant 98 leaves the BIST sequencer's pause free and does not check this
+rule at the partitions' ports, so at the top the rule rests on the start
+sequence as written.
+
+``make proofs-lane15`` (one core):
+
+============  ================================================  ========
+Task          Result                                            Seconds
+============  ================================================  ========
+lane15        successful proof by k-induction (depth 8)         427
+lane15_probe  fails on the claim at step 19, as it must         78
+============  ================================================  ========
+
+The proof runs outside CI because of its length. Most of it is the base
+case through the power-up reset. The probe searched without unrolling
+(``smtbmc --nounroll``), which takes it from 25 minutes to under three; the
+proof's base case is slower that way, so the proof keeps the default.
+
+The probe, ``lane15_probe``, runs the same check without the lemmas on a
+drain that keeps one lane more of a partial row
+(``tests/formal/lane15_drain.patch``), as a bounded search to depth 40 with
+``rst_n`` held high after power-up. A primitive beat of 15 lanes
+(``lw_mask`` 0xDFFF) is sampled at step 8 and parks a partial row of 15
+lanes. ``dr_grant`` comes at step 15, seven edges after the beat, the row is
+captured from the partial path at step 18, and at step 19 the drain's output
+register loads 16 lanes of it. Lane 15 then differs between the copies, and
+the ``dr_data`` assertion of the claim fails. The table gives lane 15 of
+each register in the design and in the twin:
+
+====  ========  =======  =======  ========  ===============  ==========  =========  ===================  ===================  =====================
+step  lw_valid  lw_prim  lw_mask  dr_grant  capture_partial  data_lanes  part_load  wdata                rdata                row_out
+====  ========  =======  =======  ========  ===============  ==========  =========  ===================  ===================  =====================
+8     1         1        0xDFFF   0         0                1           0          0 / 0                0 / 0                0 / 0
+15    0         0        0x0000   1         0                16          0          0x7FFFBFF7 (both)    0 / 0                0x80000000 (both)
+18    0         0        0x0000   0         1                16          0          0x980000 / 0x180000  0 / 0                0xACBB2ECB (both)
+19    0         0        0x44E6   0         0                16          1          0 / 0                0x980000 / 0x180000  0xB63B2ECB / 0xAE3B2ECB
+====  ========  =======  =======  ========  ===============  ==========  =========  ===================  ===================  =====================
+
+The cover task ``lane15_cover`` shows that the assumptions do not empty
+the proof. Run once from the staged sources (741 s), it reached a beat at
+offset 15 that completes a row over a partial one (step 13), a 15-lane
+partial row captured for the drain (step 18) and the same row leaving as
+the workgroup's last (step 19). It is left out of ``make proofs-lane15``
+because of its length.
+
+The current assembler is not proved equal to the 1.2 one at the ports, and
+no check of the two partitions side by side was run. The partition and top
+benches pass on it (``signoff run --only design,bench``: 15 of 15 and 17 of
+17 bench items, with 241 cycles to retire a workgroup and 17 from the end of
+a workgroup to its first row, as before).
+
 What was not done
 -----------------
 
