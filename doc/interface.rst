@@ -476,12 +476,29 @@ empty workgroup the partition drives ``dr_last`` alone, with ``dr_valid``
 low, at edge 4. After ``dr_last`` the partition is empty and takes the next
 workgroup's beats.
 
+``err`` is high for one cycle, from edge 1 after the partition samples a
+``dr_grant`` whose workgroup has a word total that differs from ``nv``. The
+drain goes on as for any other grant.
+
+While ``rst_n`` is high, ``bist_start`` is high only in a cycle in which
+``dr_grant`` is low and no drain runs. A drain runs from the cycle after the
+partition samples ``dr_grant`` up to the cycle before ``dr_last``, so a start
+in the ``dr_last`` cycle is allowed. ``dr_grant`` is high only while
+``bist_busy`` is low, and not in the two cycles after a cycle with
+``bist_start`` high. The spine's BIST start sequence keeps this rule, since
+it starts the engines only with every slot empty and no grant in progress. A
+BIST read that met a drain's capture of a stream's last row would fold that
+row instead of the macro's read data.
+
 Reset
 ~~~~~
 
-``rst_n`` is synchronous. While it is low the partition drops beats and
-grants, drives ``dr_valid``, ``dr_last``, ``bist_busy``, ``bist_done`` and
-``err`` low, and clears its counts and BIST state.
+``rst_n`` is synchronous and, like every input, registered at the port. A
+beat or grant that the partition samples together with ``rst_n`` low is
+dropped, and the counts and BIST state are cleared. The outputs are
+registered too, so ``dr_valid``, ``dr_last``, ``bist_busy``, ``bist_done``
+and ``err`` are low from edge 1 after the partition first samples ``rst_n``
+low until edge 1 after it samples ``rst_n`` high again.
 
 Partition port budgets
 ----------------------

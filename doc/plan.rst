@@ -298,6 +298,27 @@ Pair channel               4.32 um (north pair at 184.32 um, 32 strap pitches)
 Die (equal to the core)    358.02 x 364.5 um, ``die_area_um2`` 130,498
 =========================  ====================================================
 
+RTL changes after the freeze, each with the report that gives its reason:
+
+======================================  ======================================
+Change                                  Reason
+======================================  ======================================
+Lane 15 of the assembler's partial      The partial word of lane 15 is never
+rows removed (``mop_assembler.sv``:     read. A beat that fills lane 15
+512 flip-flops and 16 clock gates per   completes its row from its own lanes,
+partition)                              and a drained partial row's lane 15
+                                        lies past its count. The second
+                                        mutant draw (``doc/release-1.2.rst``,
+                                        partition mutant 11) showed the site,
+                                        and the lane-15 proof in
+                                        ``runs/mutant-proofs.rst`` shows that
+                                        no row written to staging and no
+                                        drained row takes it, under the
+                                        partition's input contract with the
+                                        BIST rule of Partition mop_part,
+                                        Behaviour.
+======================================  ======================================
+
 Verification
 ------------
 
