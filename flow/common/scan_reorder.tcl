@@ -4,7 +4,7 @@
 # So the flops are dealt to the chains a whole leaf at a time, the leaves
 # taken in the order of their height as the chains' pins are, and each
 # chain runs through its leaves from the latest clock arrival at the fast
-# corner to the earliest. Every chain keeps its length, so its inversion
+# corner to the earliest, after its earliest leaf. Every chain keeps its length, so its inversion
 # and the top's flush are unchanged.
 
 set block [ord::get_db_block]
@@ -120,6 +120,15 @@ foreach entry $chains {
   lassign $entry chain box head tail
   set keyed [lmap inst [dict get $dealt $chain] { list [dict get $arrival_of $inst] $inst }]
   set order [lmap key [lsort -real -decreasing -index 0 $keyed] { lindex $key 1 }]
+
+  # The chain's earliest leaf goes first, next to scan_in: the port's
+  # budget starts at the mean clock arrival and gets no credit for a shared
+  # clock path, so a late first flop would need hold cells there. The one
+  # step into a later leaf is then inside the partition.
+  set earliest [dict get $arrival_of [lindex $order end]]
+  set split [llength $order]
+  while {$split > 0 && [dict get $arrival_of [lindex $order [expr {$split - 1}]]] == $earliest} { incr split -1 }
+  set order [concat [lrange $order $split end] [lrange $order 0 [expr {$split - 1}]]]
 
   set previous ""
   set previous_arrival ""

@@ -55,7 +55,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PART_LAYOUT_SDC        = constraints/mop_part/layout.sdc
 export SRAM_CLOCK_LEAD        = 50
 export GATE_LEAF_SINKS        = 40
-export HOLD_SLACK_MARGIN      = 10
+# The repairs pad only the ends under the hold margin (tools/hooks), and the
+# routed port and scan input paths came out up to 11 ps below their global
+# route estimates, so the margin is 15 ps.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 10
 
 # Global route
