@@ -94,6 +94,7 @@ module mop_part
   mop_part_input u_input (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .lw_valid   (lw_valid),
     .lw_prim    (lw_prim),
     .lw_word    (lw_word),

@@ -3,7 +3,10 @@
 // the proofs every gated register outside the drains either feeds logic only
 // together with its stage's valid, which is also its gate's enable, or is cut
 // free; the drain's output register then loads each cycle, so comparing it
-// every cycle is the stronger check. The macro's read data is left free.
+// every cycle is the stronger check. The partition's beat payload register
+// (mop_part_input) is gated by lw_valid and read only by the prefix stage,
+// which loads on beat_valid, the register of lw_valid taken at the same
+// edge. The macro's read data is left free.
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
