@@ -66,7 +66,7 @@ eco-top:
 	    ECO_IN=$(TOP_ECO)/round$$round.odb ECO_OUT=$(TOP_ECO)/round$$next.odb ECO_SPEF=$(TOP_ECO)/round$$round.spef \
 	    ECO_SDC=constraints/mop_top/layout.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(TOP_ECO_HOLD_ARGS)" \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) PLATFORM_DIR=$(ASAP7) TOP_FLOW=flow/mop_top \
-	    ECO_DONT_USE="$(TOP_FLOW_DONT_USE)" ECO_FILL_CELLS="$(TOP_ECO_FILL)" \
+	    ECO_DONT_USE="$(TOP_FLOW_DONT_USE)" ECO_FILL_CELLS="$(TOP_ECO_FILL)" ECO_REPAIR_TCL=$(CURDIR)/tools/hooks/top_eco_repair.tcl \
 	    $(TOP_PIN) $(PNR) -exit -no_init -threads $(TOP_CORES) flow/mop_top/eco.tcl > $(TOP_ECO)/round$$next.log 2>&1 \
 	    || { tail -20 $(TOP_ECO)/round$$next.log; exit 1; }; \
 	  grep -A3 "^ECO " $(TOP_ECO)/round$$next.log; \
