@@ -22,12 +22,13 @@ report_tns -min -digits 1
 
 # Cells already placed stay put; only new and resized cells move
 remove_fillers
-set hold_args {}
-if {[info exists ::env(ECO_HOLD_ARGS)] && $::env(ECO_HOLD_ARGS) ne ""} {
-  set hold_args [list -hold_args $::env(ECO_HOLD_ARGS)]
+# The repair on extracted parasitics, with its routing, is the layout tool's
+# own command: the make include names the script that runs it, with the
+# margins ECO_HOLD_MARGIN and ECO_SETUP_MARGIN
+if {![info exists ::env(ECO_REPAIR_TCL)] || ![file exists $::env(ECO_REPAIR_TCL)]} {
+  error "eco.tcl: ECO_REPAIR_TCL names no repair script"
 }
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" {*}$hold_args
+source $::env(ECO_REPAIR_TCL)
 
 puts "ECO after"
 report_worst_slack -max -digits 1
