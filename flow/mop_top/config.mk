@@ -78,6 +78,11 @@ export HOLD_SLACK_MARGIN = 5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_route.tcl
+# At global route, hold cells that the tree's repair added on placement
+# estimates go where the chain keeps this much hold slack at both corners
+# without them; the global route came within about 12 ps of the routed tree
+# (hold_trim.tcl).
+export HOLD_TRIM_MARGIN = 15
 export GRT_HOLD_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS = 1
 

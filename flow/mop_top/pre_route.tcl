@@ -22,6 +22,14 @@ source [file join [file dirname [info script]] gate_clock.tcl]
 source [file join [file dirname [info script]] partition_clock.tcl]
 global_route -end_incremental
 
+# Hold cells that the tree's repair added and these estimates no longer need
+if {[info exists ::env(HOLD_TRIM_MARGIN)] && $::env(HOLD_TRIM_MARGIN) ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  source [file join [file dirname [info script]] hold_trim.tcl]
+  global_route -end_incremental
+}
+
 # The layout tool's own settings for this stage's repair
 if {[info exists ::env(ROUTE_TOOL_TCL)] && $::env(ROUTE_TOOL_TCL) ne ""} {
   source $::env(ROUTE_TOOL_TCL)
