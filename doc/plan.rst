@@ -132,6 +132,12 @@ spine               16,000       13,296    25,864       3,836 (14.8%)
 total               112,000      128,512   172,116      12,676 (7.4%)
 ==================  ===========  ========  ===========  ==========================
 
+At release 1.3 (commit 2a811f1, ``doc/release-1.3.rst``) the partition
+synthesizes to 27,862 cells and places 33,337 (1,006 hold cells, 3.0%), after
+the lane-15 registers, three of each assembler word gate's four clock
+buffers and most scan hold cells went; the spine places 24,116 (2,003 hold
+cells, 8.3%), and the total is 157,464.
+
 The partition synthesizes 20% over its estimate, because the rebase width
 of 16 keeps 48 adders and comparators and because every partial row and
 pipeline register stays a flip-flop (12,272 of them). The spine synthesizes

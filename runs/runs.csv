@@ -37,3 +37,10 @@ release-1.1-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.1.rst
 release-1.1-top,mop_top,6_final,110.7,0,6.1,,0,3093,23603,release-1.1.rst
 release-1.2-part,mop_part,6_final,30.3,0,11.0,,0,12844,36563,release-1.2.rst
 release-1.2-top,mop_top,6_final,110.7,0,6.1,,0,3093,23603,release-1.2.rst
+part-recovery-F,mop_part,6_final,51.4,0,2.5,,0,,33906,part-recovery.rst
+part-recovery-G,mop_part,6_final,44.6,0,11.5,,0,,33337,part-recovery.rst
+top-recovery-F,mop_top,6_final,54.5,0,5.3,,,3200,23639,part-recovery.rst
+top-recovery-G,mop_top,6_final,31.9,0,0.1,,,3103,24590,part-recovery.rst
+top-recovery-T3,mop_top,6_final,33.6,0,7.5,,,3013,24116,part-recovery.rst
+release-1.3-part,mop_part,6_final,44.6,0,11.5,,0,12297,33337,release-1.3.rst
+release-1.3-top,mop_top,6_final,33.6,0,7.5,,0,3013,24116,release-1.3.rst
