@@ -35,3 +35,36 @@ flat-top:
 	    grep -q "^flat $$mode $$corner PASS" $$log || status=1; \
 	  done; \
 	done; exit $$status
+
+# Latency of clk by segment at each corner, on the same netlists and
+# parasitics as flat timing (scripts/clock_latency.tcl)
+TOP_LATENCY ?= build/top/latency
+TOP_LATENCY_CORNERS ?= SS TT FF
+
+.PHONY: clock-latency clock-latency-probe
+clock-latency:
+	@mkdir -p $(TOP_LATENCY)
+	@status=0; libs="$(TOP_FLAT_LIBS)"; \
+	for corner in $(TOP_LATENCY_CORNERS); do \
+	  LATENCY_CORNER=$$corner LATENCY_SDC=constraints/mop_top/func.sdc LATENCY_LIBS="$${libs//CORNER/$$corner}" \
+	    LATENCY_TOP_DIR=$(TOP_FLAT_TOP) LATENCY_PART_DIR=$(TOP_FLAT_PART) LATENCY_OUT=$(TOP_LATENCY)/$$corner.txt \
+	    taskset -c $(TOP_FLAT_CPUS) $(PNR) -threads $(TOP_FLAT_THREADS) -exit -no_init scripts/clock_latency.tcl \
+	    > $(TOP_LATENCY)/$$corner.log 2>&1 || status=1; \
+	  grep "^latency " $(TOP_LATENCY)/$$corner.log || { echo "latency $$corner FAIL no result"; tail -5 $(TOP_LATENCY)/$$corner.log; }; \
+	  grep -q "^latency $$corner PASS" $(TOP_LATENCY)/$$corner.log || status=1; \
+	done; exit $$status
+
+# The script on a bad input: the partition's parasitics given as the top's.
+# It must fail.
+clock-latency-probe:
+	@mkdir -p $(TOP_LATENCY)/probe/layout $(TOP_LATENCY)/probe/parasitics
+	cp $(TOP_FLAT_TOP)/layout/final.v $(TOP_LATENCY)/probe/layout/final.v
+	cp $(TOP_FLAT_PART)/parasitics/SS.spef $(TOP_LATENCY)/probe/parasitics/SS.spef
+	@libs="$(TOP_FLAT_LIBS)"; \
+	LATENCY_CORNER=SS LATENCY_SDC=constraints/mop_top/func.sdc LATENCY_LIBS="$${libs//CORNER/SS}" \
+	  LATENCY_TOP_DIR=$(TOP_LATENCY)/probe LATENCY_PART_DIR=$(TOP_FLAT_PART) LATENCY_OUT=$(TOP_LATENCY)/probe/SS.txt \
+	  taskset -c $(TOP_FLAT_CPUS) $(PNR) -threads $(TOP_FLAT_THREADS) -exit -no_init scripts/clock_latency.tcl \
+	  > $(TOP_LATENCY)/probe/SS.log 2>&1; \
+	grep "^latency " $(TOP_LATENCY)/probe/SS.log; \
+	if grep -q "^latency SS FAIL" $(TOP_LATENCY)/probe/SS.log; then echo "clock-latency-probe PASS: the script failed on the bad input"; \
+	else echo "clock-latency-probe FAIL: the script did not fail on the bad input"; exit 1; fi
