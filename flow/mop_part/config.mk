@@ -41,13 +41,16 @@ export PDN_TCL = flow/mop_part/pdn.tcl
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = flow/mop_part/placed.tcl
 
-# Clock tree. The tree is built from BUFx12 on M5's resistance, with the
-# staging macros' clock pins held off it and rejoined early (clock.tcl,
-# clocked.tcl). Timing is repaired only after the port budgets follow the
-# tree, so the stock repair inside the tree step is skipped. A clock gate
-# with at most GATE_LEAF_SINKS registers (one assembler word) then drives
-# them through one leaf buffer (tree_edits.tcl).
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_R
+# Clock tree. The tree is built on M5's resistance, with the staging
+# macros' clock pins held off it and rejoined early (clock.tcl, clocked.tcl).
+# Timing is repaired only after the port budgets follow the tree, so the
+# stock repair inside the tree step is skipped. A clock gate with at most
+# GATE_LEAF_SINKS registers (one assembler word) then drives them through one
+# leaf buffer (tree_edits.tcl).
+# The tree's buffers are SLVT, because the partition's insertion delay sets a
+# floor under the top's latency. At SS an SLVT stage takes about a third less
+# than an RVT BUFx12, and the tree's 456 buffers stay a small share of cells.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
 export PRE_CTS_TCL            = flow/mop_part/clock.tcl
@@ -60,7 +63,10 @@ export GATE_LEAF_SINKS        = 40
 # routed port and scan input paths came out up to 11 ps below their global
 # route estimates, so the margin is 15 ps.
 export HOLD_SLACK_MARGIN      = 15
-export SETUP_SLACK_MARGIN     = 10
+# With the SLVT tree the repair after the tree starts close to met and stops
+# at its margin, and sign-off setup at SS then came out at +38 ps with a
+# margin of 10, so the repairs keep 40 ps in hand.
+export SETUP_SLACK_MARGIN     = 40
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL   = flow/mop_part/pre_route.tcl

@@ -15,7 +15,7 @@ proc tree_buffer {inst} {
 
 # Clock gates of one word each. The tree builder splits the 32 registers
 # behind such a gate into three leaves under a root buffer of their own, so
-# each word costs four BUFx12. One leaf on the gate drives them all here.
+# each word costs four tree buffers. One leaf on the gate drives them all here.
 set merged 0
 set removed 0
 set gates [lmap inst [$block getInsts] { if {![string match ICG* [[$inst getMaster] getName]]} continue; set inst }]
