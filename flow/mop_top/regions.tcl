@@ -74,18 +74,30 @@ foreach {column slice} {west 0 east 2} {
 # The input register at the south end of the spine, across both lanes and
 # the gap below the ring. It drives all four partitions, so the placer would
 # otherwise draw it to mid-height, and the lane-write bus would climb one lane
-# from the south pins to it and fan out from there.
-set input_region [odb::dbRegion_create $block lane_input]
-$input_region setRegionType INCLUSIVE
-odb::dbBox_create $input_region $spine_west [expr {[$core yMin] + 3 * $dbu}] $spine_east [expr {[$core yMin] + 22 * $dbu}]
-set count 0
+# from the south pins to it and fan out from there. Each register's repeated
+# bus climbs the lane on its own side of the spine's centre line, so even bits
+# take the west half and odd bits the east half. In one region across the
+# spine the placer put two thirds of them west of the centre, and the west
+# lane's tracks overflowed at mid-height (runs/outline-1.4.rst).
+set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set input_south [expr {[$core yMin] + 3 * $dbu}]
+set input_north [expr {[$core yMin] + 22 * $dbu}]
+set input_west [odb::dbRegion_create $block lane_input_west]
+$input_west setRegionType INCLUSIVE
+odb::dbBox_create $input_west $spine_west $input_south $spine_middle $input_north
+set input_east [odb::dbRegion_create $block lane_input_east]
+$input_east setRegionType INCLUSIVE
+odb::dbBox_create $input_east $spine_middle $input_south $spine_east $input_north
+set count(west) 0
+set count(east) 0
 foreach inst [$block getInsts] {
-  if {![regexp {^u_input\.beat_} [$inst getName]]} continue
-  $input_region addInst $inst
-  incr count
+  if {![regexp {^u_input\.beat_[a-z]+(\\?\[(\d+)\\?\])?} [$inst getName] -> index bit]} continue
+  set side [expr {$index ne "" && $bit % 2 ? "east" : "west"}]
+  [set input_$side] addInst $inst
+  incr count($side)
 }
-if {$count < 528} {
-  error "regions.tcl: lane_input holds $count registers, fewer than the 528 data and mask bits"
+if {$count(west) + $count(east) < 528} {
+  error "regions.tcl: the lane input regions hold [expr {$count(west) + $count(east)}] registers, fewer than the 528 data and mask bits"
 }
 
 # Plain channels between the members of each pair: no rows, taps or cells. A
