@@ -3,20 +3,31 @@
 # misses, the repair runs at all three corners on the layout constraints,
 # which hold the functional and the test modes' budgets together, so that a
 # hold fix for one mode is held to the other's setup, and routes the changes.
-# The rounds end when every mode and corner meets; the result then takes
-# the flow's final stage and GDS merge as the variant eco.
+# The rounds end when every mode and corner meets the top's targets, or
+# after the last round if every one still meets its bar; the result then
+# takes the flow's final stage and GDS merge as the variant eco.
 
 TOP_ECO = $(TOP_BUILD)/eco
 TOP_ECO_RESULTS = $(TOP_ORFS)/results/asap7/mop_top/eco
 TOP_ECO_MODES ?= func bist shift capture
 TOP_ECO_ROUNDS ?= 3
-TOP_ECO_HOLD_MARGIN ?= 2
-TOP_ECO_SETUP_MARGIN ?= 10
+# The repair's own extraction read the partitions' BIST signature inputs 4.5
+# ps better at FF than the rounds' check did, and at a margin of 2 ps three
+# rounds left them 1.7 ps short (runs/clock-trunk.rst)
+TOP_ECO_HOLD_MARGIN ?= 6
+# The rounds go on until setup reaches the top's target of 33.6 ps and hold
+# 5 ps: with a bar of 10 ps one round stopped at +22.4 ps on the north
+# partitions' scan outputs (runs/clock-trunk.rst)
+TOP_ECO_SETUP_MARGIN ?= 34
+TOP_ECO_HOLD_AIM ?= 5
+# A round that still misses these after the last round fails the stage
+TOP_ECO_SETUP_BAR ?= 10
 # The repair aims higher than the rounds' bar: it judges the layout
 # constraints, whose reference register differs from each mode's, and a
 # round that aimed at 10 ps left func at 4.4 ps under the mode's own
-# constraints three rounds running (runs/outline-1.4.rst)
-TOP_ECO_REPAIR_SETUP_MARGIN ?= 30
+# constraints three rounds running (runs/outline-1.4.rst), and one that aimed
+# at 30 ps left it at 22.4 ps (runs/clock-trunk.rst)
+TOP_ECO_REPAIR_SETUP_MARGIN ?= 50
 # laypnr's hold repair keeps hold in hand at ends that meet narrowly; in the
 # routed rounds it pads only the ends that miss
 TOP_ECO_HOLD_ARGS ?= -hold_missed_only
@@ -62,10 +73,15 @@ eco-top:
 	    $(TOP_ECO_EXTRACT) > $(TOP_ECO)/round$$round.extract.log 2>&1 || { tail -5 $(TOP_ECO)/round$$round.extract.log; exit 1; }; \
 	  $(MAKE) --no-print-directory eco-check-top TOP_ECO_DB=$(TOP_ECO)/round$$round.odb \
 	    TOP_ECO_SPEF=$(TOP_ECO)/round$$round.spef TOP_ECO_CHECK=$(TOP_ECO)/round$$round.check; \
-	  failing=$$(awk '$$1 == "eco" && ($$3 == "FAIL" || $$5 < $(TOP_ECO_SETUP_MARGIN) || $$7 < 0) { print $$2 }' \
+	  failing=$$(awk '$$1 == "eco" && ($$3 == "FAIL" || $$5 < $(TOP_ECO_SETUP_MARGIN) || $$7 < $(TOP_ECO_HOLD_AIM)) { print $$2 }' \
 	    $(TOP_ECO)/round$$round.check/summary.txt | sort -u | tr '\n' ' '); \
-	  if [ -z "$$failing" ]; then echo "ECO: round $$round meets in every mode and corner"; break; fi; \
-	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then echo "ECO: still failing after $$round rounds: $$failing"; exit 1; fi; \
+	  if [ -z "$$failing" ]; then echo "ECO: round $$round meets the targets in every mode and corner"; break; fi; \
+	  if [ $$round -ge $(TOP_ECO_ROUNDS) ]; then \
+	    missing=$$(awk '$$1 == "eco" && ($$3 == "FAIL" || $$5 < $(TOP_ECO_SETUP_BAR) || $$7 < 0) { print $$2 }' \
+	      $(TOP_ECO)/round$$round.check/summary.txt | sort -u | tr '\n' ' '); \
+	    if [ -n "$$missing" ]; then echo "ECO: still failing after $$round rounds: $$missing"; exit 1; fi; \
+	    echo "ECO: round $$round meets in every mode and corner, below the targets in: $$failing"; break; \
+	  fi; \
 	  next=$$((round + 1)); \
 	  ECO_LIBS_SS="$(call TOP_ECO_LIBS,SS,slow)" ECO_LIBS_TT="$(call TOP_ECO_LIBS,TT,typical)" ECO_LIBS_FF="$(call TOP_ECO_LIBS,FF,fast)" \
 	    ECO_IN=$(TOP_ECO)/round$$round.odb ECO_OUT=$(TOP_ECO)/round$$next.odb ECO_SPEF=$(TOP_ECO)/round$$round.spef \
