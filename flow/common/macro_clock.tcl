@@ -17,7 +17,7 @@ proc clock_arrival {pin corner {clock clk}} {
 }
 
 # Tree nets, walked from the clock port through buffers and the root mux but
-# not through clock gates: each buffer's output net with its arrival and place
+# not through clock gates or the fixed trunk: each buffer's output net with its arrival and place
 proc clock_taps {corner} {
   set block [ord::get_db_block]
   set taps {}
@@ -34,6 +34,8 @@ proc clock_taps {corner} {
       if {[string match ICG* [$master getName]]} continue
       set output [lindex [lmap t [$inst getITerms] { if {![$t isOutputSignal]} continue; set t }] 0]
       if {$output eq "" || [$output getNet] eq "NULL"} continue
+      # The partitions' trunk (partition_trunk.tcl) leads to them alone
+      if {[string match partition_trunk* [$inst getName]]} continue
       if {[string match BUF* [$master getName]]} {
         lassign [$inst getLocation] x y
         lappend taps [list [clock_arrival [get_pins "[$inst getName]/Y"] $corner] $x $y [[$output getNet] getName]]

@@ -76,9 +76,9 @@ set before [apb_offset $apb_pins $core_pins]
 set offsets $before
 set added 0
 while {$added < 40} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$root getName] -location $location \
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -net [$root getName] -location $location \
     -buffer_name apb_clock_delay -net_name apb_clock_delay
-  estimate_parasitics -placement
+  estimate_tree
   set trial [apb_offset $apb_pins $core_pins]
   if {[score $trial] >= [score $offsets]} {
     # One buffer too many: take it out again
@@ -91,7 +91,7 @@ while {$added < 40} {
     }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
-    estimate_parasitics -placement
+    estimate_tree
     break
   }
   set offsets $trial

@@ -53,13 +53,22 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree
-# BUFx12 on M5's resistance, balanced against the partitions' own insertion
-# delay from their Liberty views. The ring macros' clock pins are held off
-# the tree and rejoined early (clock.tcl, sram_clock.tcl); after the tree the
-# APB tree is delayed to the core tree's latency under scan_clk and clock
-# gates off the mean move along the tree (post_cts.tcl).
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# Clock tree (doc/plan.rst, Clock tree)
+# SLVT buffers on M5's resistance, for the spine's registers alone, hung from
+# a buffer at the spine's middle. The ring macros' and the partitions' clock
+# pins are held off the tree (clock.tcl). After the tree the partitions join
+# a trunk of their own, the ring macros rejoin early, the APB tree is delayed
+# to the core tree's latency under scan_clk and clock gates off the mean move
+# along the tree (post_cts.tcl). An SLVT stage takes about a third less than
+# an RVT BUFx12 at SS, and the delay cells that move branches against the
+# tree are SLVT too, so that their offsets scale with it between corners.
+# Each edit stays because the new tree still needs it: the ring macros need
+# 50 ps of hold at every corner and would get an early tree of their own; in
+# test mode scan_clk times the capture paths between the APB and core
+# domains; the builder still leaves gated branches up to 20 ps off the mean;
+# and the partitions' pins still took chains at global route
+# (runs/clock-trunk.rst).
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
@@ -70,6 +79,10 @@ export PORT_WINDOW = 40
 # At global route, port registers this far after the mean take their gate's
 # clock from higher up the tree (gate_clock.tcl)
 export PORT_GATE_LATE = 25
+# At global route the lane inputs' gate moves up its branch to bring its
+# registers this far before the mean at FF, which spares most of the lane
+# inputs' hold cells (lane_input_clock.tcl)
+export LANE_INPUT_LEAD = 25
 # Port budgets count from the tree's mean arrival, so the constraints are read
 # again once the tree is built and timing is repaired after that.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -79,6 +92,10 @@ export MOP_TOP_SDC = $(SDC_FILE)
 # call for them, judged on global-route estimates (partition_clock.tcl); the
 # partition's view step writes its mean register arrival beside its views.
 export MOP_PART_VIEWS = $(PART_VIEWS)
+# A chain may leave the paths across a partition's pins no less setup than
+# this on global-route estimates, since the routed scan outputs came out
+# about 15 ps below them; the top's setup target is 33.6 ps.
+export PARTITION_CLOCK_SETUP_FLOOR = 40
 # Hold is repaired first at global route, on the whole tree (post_cts.tcl)
 export HOLD_SLACK_MARGIN = 5
 

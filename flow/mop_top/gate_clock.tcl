@@ -1,19 +1,17 @@
-# Clock gates whose registers sit off the mean, run after the tree on
-# placement estimates (post_cts.tcl). At global route (pre_route.tcl, with
-# GATE_CLOCK_SCOPE = late_ports) only gates of port registers that arrive
-# more than PORT_GATE_LATE ps after the mean move, and only up their own
-# branch of the tree: on the first layout of the 338.58 um die the ring
-# output registers were 11 ps off the mean on placement estimates and 79 ps
-# after it on the routed top, past the 47 ps port window.
-# The tree builder balances a
-# gated branch against the free ones only coarsely. Each gate with 16 or more
-# registers may move its clock input to the tree net that brings its
-# registers nearest the mean arrival of all registers, scored by the worse of
-# the slow and fast corners. A move stands only if it improves that score
-# and keeps every port register behind the gate within PORT_WINDOW ps of the
-# mean at both corners. Gates of output port registers move only while their
-# registers stay at or after the mean at both corners, since an early move
-# would eat the outputs' hold.
+# Clock gates whose registers sit off the mean. The tree builder balances a
+# gated branch against the free ones only coarsely. After the tree, on
+# placement estimates (post_cts.tcl), each gate with 16 or more registers
+# may move its clock input to the tree net that brings its registers nearest
+# the mean arrival of all registers, scored by the worse of the slow and fast
+# corners. A move stands only if it improves that score and keeps every port
+# register behind the gate within PORT_WINDOW ps of the mean at both
+# corners. Gates of output port registers move only while their registers
+# stay at or after the mean at both corners, since an early move would eat
+# the outputs' hold. At global route (pre_route.tcl, GATE_CLOCK_SCOPE =
+# late_ports), where the routed tree's arrivals first show, only gates of
+# port registers more than PORT_GATE_LATE ps after the mean move, and only up
+# their own branch, because a move to any other tap is judged without the
+# route of its new clock wire (runs/outline-1.4.rst).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -171,7 +169,7 @@ foreach gate [$block getInsts] {
       lappend ranked [list $level [$net getName] {}]
     }
     if {$level == 2} {
-      foreach cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}} {
+      foreach cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}} {
         lappend ranked [list 3 [$net getName] $cells]
       }
     }

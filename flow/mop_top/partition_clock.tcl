@@ -14,7 +14,7 @@
 # on the paths through the partition's pins, in and out: the total negative
 # hold slack at the fast corner plus each direction's worst negative setup
 # slack at the slow corner. No chain may push either direction's worst setup
-# below zero or below where it stood. The chain stands
+# below PARTITION_CLOCK_SETUP_FLOOR or below where it stood. The chain stands
 # outside the partition's edge beside its pin. The partition's mean register
 # arrival, which its view step writes (mop_part_CORNER.clock), is logged
 # against the spine's mean before and after.
@@ -152,8 +152,13 @@ proc boundary {part} {
 }
 
 set before [offsets $parts $corners $inner $spine]
-set chains [list {} BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R {BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R} \
-  {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R} {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R}]
+set chains [list {} BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} \
+  {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}]
+# Setup that a chain must leave each direction, on global-route estimates,
+# unless it stood lower before. With a floor of zero, the north pair took a
+# chain that left the scan outputs, which cross the die to the south edge,
+# 5 ps at global route and 20.7 ps routed (runs/clock-trunk.rst).
+set floor $::env(PARTITION_CLOCK_SETUP_FLOOR)
 set inserted 0
 foreach part $parts {
   set name [$part getName]
@@ -166,7 +171,7 @@ foreach part $parts {
     lassign [boundary $part] tns setup_out setup_in
     if {![llength $start]} { set start [list $setup_out $setup_in] }
     set values [dict get [offsets [list $part] $corners $inner $spine] $name]
-    set allowed [expr {$setup_out >= min(0, [lindex $start 0]) && $setup_in >= min(0, [lindex $start 1])}]
+    set allowed [expr {$setup_out >= min($floor, [lindex $start 0]) && $setup_in >= min($floor, [lindex $start 1])}]
     puts [format "Partition clock: %s with %d buffers (%s): hold TNS %.1f ps at fast, worst setup at slow out %.1f in %.1f ps%s; registers off the spine's mean %s" \
       $name [llength $chain] [join $chain " "] $tns $setup_out $setup_in [expr {$allowed ? "" : " (setup refused)"}] \
       [join [lmap corner $corners { format "%s %+.1f ps" $corner [dict get $values $corner] }] ", "]]

@@ -1,5 +1,6 @@
-# After the tree: the tree edits on the clocks alone, then the port budgets
-# against the finished tree, then setup repair
+# After the tree: the partitions' trunk, the tree
+# edits on the clocks alone, then the port budgets against the finished tree,
+# then setup repair
 global clock_tree_built
 set clock_tree_built 1
 set constraints [file dirname $::env(MOP_TOP_SDC)]
@@ -11,6 +12,7 @@ estimate_parasitics -placement
 
 # Tree edits
 source [file join [file dirname [info script]] ../common/macro_clock.tcl]
+source [file join [file dirname [info script]] partition_trunk.tcl]
 source [file join [file dirname [info script]] apb_clock.tcl]
 source [file join [file dirname [info script]] gate_clock.tcl]
 source [file join [file dirname [info script]] sram_clock.tcl]

@@ -1,8 +1,7 @@
 # Global-route stage, before the flow's own global route: the routing
 # layers and capacities, then the tree edits that the placement estimates
-# misjudge, on a global route of their own. Those estimates put the spine's
-# leaves 60 to 80 ps earlier than the routed tree at the fast corner, and a
-# global route about 12 ps later (runs/top-partition-clock.rst).
+# misjudge, on a global route of their own, which comes within about 12 ps
+# of the routed tree (runs/top-partition-clock.rst).
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] ../common/macro_clock.tcl]
 set_propagated_clock [all_clocks]
@@ -16,17 +15,17 @@ proc estimate_tree {} {
   global_route -start_incremental
 }
 
-# Clock gates mostly stay where the tree step put them. A gate moved here to
-# any tap was judged without the route of its new clock wire: on the first
-# layout of the 338.58 um die the lane inputs' gate moved to a tree net
-# further away for 4 ps, and its registers then arrived about 80 ps after the
-# mean at FF (runs/outline-1.4.rst). Gates of late port registers move up
-# their own branch only.
+# Tree edits on the global route: late port registers' gates up their own
+# branch, the lane inputs' gate early, the partitions' chains against the
+# spine, and the APB tree against the core's
 set ::env(GATE_CLOCK_SCOPE) late_ports
 source [file join [file dirname [info script]] gate_clock.tcl]
 unset ::env(GATE_CLOCK_SCOPE)
-# Partitions' clock pins against the spine's registers
+source [file join [file dirname [info script]] lane_input_clock.tcl]
 source [file join [file dirname [info script]] partition_clock.tcl]
+# The global route puts the spine's tree some 90 ps later at SS than the
+# placement estimates that the APB tree was first aligned on
+source [file join [file dirname [info script]] apb_clock.tcl]
 global_route -end_incremental
 
 # The layout tool's own settings for this stage's repair
