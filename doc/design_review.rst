@@ -11,7 +11,10 @@ reading of the top's constraints and clock-tree steps at commit ab77171,
 before any of them was run. R4-1 to R4-6 come from a reading of the release
 1.4 outline (plan, Floorplan and Port budgets, at commit 07b4edd) with only
 the requirements and the plan, and the kit's LEF files for its pitches and
-sizes, before any layout of that outline was run.
+sizes, before any layout of that outline was run. R5-1 to R5-8 come from a
+reading of the release 1.5 clock plan (plan, Clock tree, as first written,
+when the trunk was to be built before the tree) with only the requirements
+and the plan, while its first layout runs were under way.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +286,81 @@ sizes, before any layout of that outline was run.
      - Minor
      - The plan lists the south and north pins as the netlist has them.
      - The pin placement of each top layout (``make check-top``, pins).
+   * - R5-1
+     - The crossings between the spine and the partitions share only the
+       port buffer and the select (67 ps). With 416 ps below the select on
+       each side, the 5% derate takes about 42 ps of setup that the split
+       450 + 463 + 30 = 943 ps does not hold, and at 1.3's 1.27 ps/um the
+       436 um lane-write wire alone needs some 632 ps on the spine's side.
+     - High
+     - The budgets are the specification's and are frozen for this release,
+       so no split moves. The shorter tree cuts the derate on these paths
+       from about 64 ps (1.4) to about 45 ps, and the partition's input and
+       drain registers stand at its pin edge. Flat timing judges both sides
+       with the derate.
+     - ``make flat-top`` (func at SS) and the top's sign-off setup of the
+       release run, with the worst crossings named in ``doc/release-1.5.rst``.
+   * - R5-2
+     - The 500 ps bound holds only if the partition's tree falls from 276 to
+       230 ps, which the plan does not derive, and only if no chain goes onto
+       a north pin (one BUFx4 there gives about 509 ps).
+     - Medium
+     - The partition's tree is rebuilt and measured in its own run record,
+       and ``make clock-latency`` measures the bound on the routed release.
+     - ``make clock-latency`` of the release run.
+   * - R5-3
+     - The south pair arrives about 28 ps before the north pair, and the
+       planned chains at global route come after the spine is balanced, so
+       either the south partitions launch early into the ring's write-data
+       registers or the balance is undone.
+     - Medium
+     - The spine is no longer balanced by the tree builder: its tree is
+       built without the partitions, both trunk branches stand midway
+       between the pin rows so that the pairs arrive together, and each
+       partition's chain is chosen at global route against the spine's
+       mean there (``partition_clock.tcl``).
+     - The global-route logs of the layout runs (``runs/clock-trunk.rst``)
+       and the release's hold at FF.
+   * - R5-4
+     - The plan has the builder leave the trunk's nets alone and still count
+       the time behind them when it balances the spine.
+     - Medium
+     - Shown by the first layout: the builder balanced the spine to the
+       latest register of the partitions' views behind a trunk timed before
+       the select's net had a tree, and put the spine 113 to 163 ps after
+       the partitions. The partitions now stay off the tree, the trunk is
+       built after it, and the partitions are balanced to the spine at
+       global route (``partition_clock.tcl``).
+     - Runs T1 and T2 of ``runs/clock-trunk.rst``.
+   * - R5-5
+     - Half the north pin row's height is about 137 um, not the 181 um that
+       the plan gives for the north branch.
+     - Low
+     - Both branches now stand midway between the two pin rows (181 um),
+       so that the south pair's pins are as far from the select as the
+       north pair's; the plan says so.
+     - The trunk's log line in each layout run.
+   * - R5-6
+     - A clock gate that moves up its branch at global route makes its
+       registers earlier by a stage, which can eat the ring macros' 50 ps
+       lead where the ring's write-data registers are the gate's.
+     - Low
+     - The macros' clocks are hung after the gates move at the tree step,
+       and the hold into the macros is judged at FF by sign-off on the
+       routed layout, where it held at 1.4.
+     - The top's sign-off hold at FF of the release run.
+   * - R5-7
+     - Scan chains stay within one clock domain, so the ``pclk`` tree's
+       delay to the core's latency under ``scan_clk`` serves no shift path.
+     - Low
+     - None. The delay serves the capture paths between the two domains in
+       test mode, which flat timing times as its capture mode.
+     - ``make flat-top`` (capture at SS and FF).
+   * - R5-8
+     - The chip-level latencies at TT and FF were scaled from 1.4's ratios,
+       which a wire-heavy trunk does not follow, and ``pclk`` is missing.
+     - Low
+     - The integration guide gives the measured latency and spread at SS,
+       TT and FF from ``make clock-latency``, and the port registers' mean,
+       from which the port budgets count.
+     - ``make clock-latency`` and ``doc/integration.rst`` of the release.

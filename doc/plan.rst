@@ -377,6 +377,103 @@ forced low by their raw reset pin. The partitions take a synchronous reset
 from the spine's reset pipeline, and the spine's own logic waits the same
 number of edges, so all five core parts leave reset on the same edge.
 
+Clock tree
+~~~~~~~~~~
+
+Every register of the block is clocked through one path from the ``clk``
+pin: a port buffer, the clock select (``scan_clk`` in test mode), and then
+either the partitions' trunk or the spine's tree. At release 1.4 the spine's
+registers sat 709 ps after the pin at SS (``make clock-latency``, mean of the
+early and late arrival, run ``clock-trunk``):
+
+==========================================  ===========  ====================
+Segment at SS                               1.4          Plan
+==========================================  ===========  ====================
+Port buffer and clock select                67 ps        67 ps
+Top tree to the partitions' pins            299 to 306   about 190 ps (trunk)
+Partition pin chains                        0 to 78 ps   0 to 70 ps
+Partition's own tree (pin to registers)     276 ps       about 180 ps (SLVT)
+Spine's tree, below the select              642 ps       about 380 ps (SLVT)
+Spine's registers, mean                     709 ps       at most 500 ps
+==========================================  ===========  ====================
+
+The 1.4 tree was the tree builder's own, of RVT BUFx12. It rooted the
+partitions' branch at the middle of the die, so the clock went 160 um north
+from the select and came back 70 um south to the south pair's pins, through
+five stages of 40 to 80 ps each. Its spine's registers were then balanced to
+the partitions' registers, so both ended at about 700 ps.
+
+Cells. Every buffer of both levels' trees is SLVT (BUFx12f, BUFx16f and
+BUFx24), and so are the delay cells that move a branch against the tree.
+At SS an SLVT stage takes about 30 ps where an RVT BUFx12 took 45 to 65 ps,
+and on these trees the stages are set by the cells and their slews more
+than by the wire. Delay cells of the same kind as the tree keep their
+offsets in step with it between SS and FF. The clock gates stay ``ICGx1``
+(RVT), as the RTL's wrapper instantiates them.
+
+Trunk. The partitions' clock pins are held off the tree while it is built,
+and then hang on a trunk of their own (``flow/mop_top/partition_trunk.tcl``).
+A BUFx16f stands beside the select. It drives two BUFx24, one for each pair,
+in the logic lane nearer the select (3 um inside the partition edge),
+midway between the two pin rows (181 um up). Each drives a BUFx16f 3 um
+inside the lane beside each pin of its pair, which drives the pin, so every
+pin is three trunk cells and about 365 um of wire from the select. The
+trunk's nets run on M5 to M7 at twice the width and spacing, and its cells
+are kept from resizing.
+
+Spine. The tree builder builds the spine's tree for the spine's registers
+and clock gates alone, with the ring macros and the partitions off it, so
+it balances the gated branches against the rest. The builder roots its
+tree at the middle of its sinks, so a BUFx16f at the select and a BUFx24 in
+the lane at that middle (about 170 um up) carry the clock there first, on
+M5 to M7 at twice the width and spacing. The spine's tree does not tap the
+trunk. Built on tap nets, the builder would no longer balance the branches
+behind the spine's clock gates, which hold the port registers, and the port
+window is 47.15 ps (5% of the period).
+
+Balance. The spine's tree is the longer of the two, so the partitions are
+moved to it, never the other way. At global route, where the estimates
+come within about 12 ps of the routed tree, each partition's pin takes the
+chain of up to three SLVT buffers that leaves the least hold to repair on
+its boundary without costing setup (``partition_clock.tcl``). With the
+partitions on the tree, the builder had balanced the spine to the latest
+register in the partitions' views, behind a trunk that it timed while the
+select's net was still unbuffered, and put the spine 113 to 163 ps after
+the partitions (run ``clock-trunk``, T1). The ring macros keep their early
+clock, hung on the spine's tree about 50 ps ahead of their input registers
+(``sram_clock.tcl``), and the port registers' clock gates still move up
+their branch at global route where they are late (``gate_clock.tcl``).
+
+Lane inputs. The lane inputs' budget counts from the port registers' mean
+arrival, early by the derate, while their registers capture late by as
+much, so at FF each of the 537 inputs needs about 35 ps of delay cells. At
+global route the beat registers' clock gate moves up its branch so that
+they sit about 25 ps before the mean at FF (``lane_input_clock.tcl``),
+within the port window at both corners. That spares most of the padding and
+gives the lane-write crossings, which these registers launch, as much
+setup.
+
+Partition's tree. Inside the partition 7,680 flip-flops sit behind the 240
+assembler word gates, each driving one leaf buffer, and most of the rest
+behind eight gates of 512 to 585 registers. With SLVT buffers the mean
+register arrival behind the pin is 178 ps at SS (272 ps at 1.4), 137 ps at
+TT and 116 ps at FF. The setup repair after the tree then starts close to
+met, so it keeps 40 ps in hand to leave the partition its setup margin.
+
+``scan_clk`` and ``pclk``. In test mode the select passes ``scan_clk``, so
+shift uses the same trunk and tree. ``pclk`` has its own select and tree,
+delayed after the tree is built to the core tree's latency under
+``scan_clk`` (``apb_clock.tcl``), and again at global route, where the core
+tree comes later than on placement estimates, so that the capture paths
+between the two domains and the APB ports in shift need no hold padding.
+
+At the ``clk`` pin. The chip's tree sees one sink. Its latency is the
+spine's mean at each corner, and its spread that of all registers. At 1.4
+these were 709, 511 and 398 ps at SS, TT and FF, with a spread of 208, 149
+and 120 ps. With SLVT cells the three corners lie closer together than
+before, because SLVT gains most at SS. The integration guide gives the
+measured values of the release.
+
 Layers and power
 ----------------
 
