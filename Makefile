@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top flat-top handoff well-taps"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top flat-top clock-latency handoff well-taps"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -49,7 +49,7 @@ ci:
 # project's own checks. Each step runs, the summary line counts them, and the
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
-  signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top port-budgets \
+  signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top clock-latency clock-latency-probe port-budgets \
   test-bist test-bist-netlist test-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
