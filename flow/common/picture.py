@@ -1,4 +1,5 @@
-# Layout picture of a DEF over dimmed routing (PICTURE_LEFS, PICTURE_DEF, PICTURE_OUT, PICTURE_BLOCKS)
+# Layout picture of a DEF over dimmed routing (PICTURE_LEFS, PICTURE_DEF, PICTURE_OUT, PICTURE_BLOCKS);
+# with PICTURE_CLOCK_ONLY=1 the clock tree alone over the macro and block outlines
 
 import os
 import re
@@ -135,7 +136,10 @@ def annotate(layout, macros, nets, pin_margin):
         master = master_name(instance.cell)
         if name is None:
             continue
-        if name.startswith("clkbuf") or name.startswith("clkload") or master.startswith("ICG"):
+        # The tree builder's cells, and the trunk, root and delay cells of
+        # the clock scripts
+        if (name.startswith(("clkbuf", "clkload", "partition_trunk", "spine_root", "spine_middle"))
+                or "clock_delay" in name or master.startswith("ICG")):
             top.shapes(clock_cell).insert(instance.bbox())
             counted += 1
 
@@ -207,6 +211,7 @@ def main():
     def_path = environment("PICTURE_DEF")
     out = environment("PICTURE_OUT")
     size = int(environment("PICTURE_SIZE", "1500"))
+    clock_only = os.environ.get("PICTURE_CLOCK_ONLY", "") == "1"
     macros = lef_macros(lefs)
 
     layout = read_def(def_path, lefs)
@@ -243,9 +248,12 @@ def main():
     # Routing first, so that cells, clock tree and pins are drawn over it
     routing = [(layout.get_info(layout.find_layer(db.LayerInfo(name))), 0x2c3440, 0x2c3440, 0, False)
                for name in ROUTING if layout.find_layer(db.LayerInfo(name)) is not None]
-    style(view, index, routing + [
-        (LOGIC, 0x4f7fb0, 0x4f7fb0, 0, False),
-        (MACRO, 0x2f8f6f, 0x7fe0b0, 0, False),
+    if clock_only:
+        routing = []
+    # The clock picture draws macros and partitions as outlines only
+    macro_style = (MACRO, 0x000000, 0x7fe0b0, 1, False) if clock_only else (MACRO, 0x2f8f6f, 0x7fe0b0, 0, False)
+    style(view, index, routing + ([] if clock_only else [(LOGIC, 0x4f7fb0, 0x4f7fb0, 0, False)]) + [
+        macro_style,
         (BLOCK, 0x000000, 0xe0e0e0, 1, False),
         (CLOCK_WIRE, 0xb89530, 0xb89530, 0, False),
         (CLOCK_CELL, 0xffb030, 0xffb030, 0, False),
