@@ -140,6 +140,17 @@ picture-top:
 	@grep "busier direction" $(TOP_BUILD)/congestion_picture.log
 	@ls -l $(TOP_PICTURE) $(TOP_CONGESTION_PICTURE)
 
+# The top's clock tree alone, over the macro and partition outlines
+TOP_CLOCK_PICTURE ?= doc/images/mop_top_clock.png
+.PHONY: picture-top-clock
+picture-top-clock:
+	@mkdir -p $(dir $(TOP_CLOCK_PICTURE))
+	PICTURE_CLOCK_ONLY=1 PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_PICTURE_DEF) \
+	  PICTURE_OUT=$(abspath $(TOP_CLOCK_PICTURE)) timeout 300 $(TOP_PIN) python3 flow/common/picture.py \
+	  > $(TOP_BUILD)/picture_clock.log 2>&1 || { tail -20 $(TOP_BUILD)/picture_clock.log; exit 1; }
+	@grep "clock cells" $(TOP_BUILD)/picture_clock.log
+	@ls -l $(TOP_CLOCK_PICTURE)
+
 early-top:
 	$(TOP_PIN) signoff run signoff/mop_top.toml -j $(TOP_CORES) --out $(TOP_BUILD)/signoff-early \
 	  --early $(or $(wildcard $(TOP_RESULTS)/3_place.def),$(TOP_BUILD)/synth/mop_top.v)
