@@ -67,7 +67,7 @@ signoff-part-own:
 signoff-top-layout:
 	$(MAKE) --no-print-directory synth-top route-top
 	$(MAKE) --no-print-directory eco-top
-	$(MAKE) --no-print-directory final-top picture-top
+	$(MAKE) --no-print-directory final-top picture-top picture-top-clock
 	$(MAKE) --no-print-directory check-top TOP_CHECK_DEF=$(TOP_FINAL)/mop_top.def
 
 signoff-top:
