@@ -70,6 +70,7 @@ T8     T7 with both branches midway between the      343.4 / 227.5   431.3 / 298
        pin rows, pin chains held to 40 ps of setup,
        the lane inputs' gate 25 ps early at FF
 T8b    T8 without the lane inputs' gate move         343.4 / 227.5   431.3 / 298.3   routed, see below
+T9     T8, M6's reserve 0.10 at global route         343.4 / 227.5   --              routed, see below
 =====  ============================================  ==============  ==============  ==========================
 
 T1. With the partitions on the tree, the builder counts their insertion
@@ -133,6 +134,33 @@ ps.
 
 T8b, without the gate move, read -11.2 ps of hold at FF before the ECO, and
 three rounds left it at -0.7 ps, so the move stays.
+
+T8 was then read by the sign-off command (``--only
+parasitics,slack,clocks,electrical``, all four passed): setup +67.8 ps at
+SS, hold +5.8 ps at FF, port registers within 42.9 ps of their mean, clock
+skew 65.1 ps, and the mean clock arrival 419.2 / 336.4 / 292.5 ps at SS /
+TT / FF. ``make clock-latency`` on it, with the partition of run B:
+
+::
+
+  segments
+    group                        top tree  cells    chain  cells own tree     mean             range
+    common part                      76.4      2
+    u_part0 registers               168.0      3      2.8      0    179.1    426.3    391.1    442.6
+    u_part1 registers               167.4      3      2.8      0    179.1    425.7    390.5    442.1
+    u_part2 registers               161.3      3      2.6      0    178.9    419.3    384.1    435.6
+    u_part3 registers               161.6      3      2.7      0    178.9    419.5    384.4    435.9
+    spine registers                 344.7                                    421.1    378.1    443.3
+    ring macros                     303.4                                    379.8    344.5    395.0
+  latency SS spine_mean_ps 421.1 all_mean_ps 422.6 all_min_ps 378.1 all_max_ps 443.3 spread_ps 65.2
+
+Its global route before detailed routing still had 984 tracks over the
+adjusted capacity, all with free tracks. T9 cut M6's reserve from 0.25 to
+0.10 at global route only (run B4 of ``runs/top-grt-lanes.rst``): 24
+tracks over, and detailed routing clean, but the global route's repair
+added 1,397 hold cells (1,268 in T8), and three ECO rounds left hold at
++1.5 ps at FF (setup +62.0 ps). T8 is the release's layout, and the
+overflow is listed.
 
 Partition runs
 --------------

@@ -76,3 +76,10 @@ strap pair at 131.54 um, 0.16 um from the partition's pin edge with 4 vias
 to the rails, takes about 8 of the west lane's M5 tracks, and the ring
 grid's M6 via pads close about a tenth of M6's tracks across the ring; the
 grid was not changed, since that needs the drop analysis again.
+
+With the release 1.5 clock tree (``runs/clock-trunk.rst``, T8) the global
+route before detailed routing had 984 tracks over the adjusted capacity,
+all with free tracks, and detailed routing ended clean. B4's M6 reserve on
+that layout (T9) left 24, but its repair added 129 hold cells more and the
+ECO rounds could not bring hold at FF above +1.5 ps, so the release keeps
+the reserve at 0.25 and the overflow is listed.
