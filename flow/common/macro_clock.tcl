@@ -83,7 +83,9 @@ proc input_registers {macro} {
 # clock of the registers that drive its inputs, judged at `corner`. The
 # buffer's input tries the 20 nearest tree nets that arrive 10 to 120 ps
 # ahead of that, and the one that brings the macro closest stays.
-proc join_macro_clock {inst taps buffer_name net_name x y from_x lead corner} {
+# With a second corner, a tap is scored by the worse of the two corners'
+# misses of the lead, and the macro's buffer is of the given master.
+proc join_macro_clock {inst taps buffer_name net_name x y from_x lead corner {other_corner ""} {master BUFx4_ASAP7_75t_R}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set name [$inst getName]
@@ -95,8 +97,11 @@ proc join_macro_clock {inst taps buffer_name net_name x y from_x lead corner} {
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap pin $registers { clock_arrival $pin $corner }]] / [llength $registers]}]
   set target [expr {$mean - $lead}]
+  if {$other_corner ne ""} {
+    set other_target [expr {[tcl::mathop::+ {*}[lmap pin $registers { clock_arrival $pin $other_corner }]] / [llength $registers] - $lead}]
+  }
 
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $buffer_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $buffer_name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set buffer_net [odb::dbNet_create $block $net_name]
@@ -117,15 +122,19 @@ proc join_macro_clock {inst taps buffer_name net_name x y from_x lead corner} {
     [$buffer findITerm A] connect [$block findNet $net]
     estimate_parasitics -placement
     set arrival [clock_arrival [get_pins "$name/clk"] $corner]
+    set miss [expr {abs($arrival - $target)}]
+    if {$other_corner ne ""} {
+      set miss [expr {max($miss, abs([clock_arrival [get_pins "$name/clk"] $other_corner] - $other_target))}]
+    }
     [$buffer findITerm A] disconnect
-    if {![llength $best] || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $arrival $net $distance]
+    if {![llength $best] || $miss < [lindex $best 3]} {
+      set best [list $arrival $net $distance $miss]
     }
   }
   if {![llength $best]} {
     error "macro_clock.tcl: no tree net arrives early enough for $name"
   }
-  lassign $best arrival net distance
+  lassign $best arrival net distance miss
   [$buffer findITerm A] connect [$block findNet $net]
   return [list [llength $registers] $mean $arrival $net $distance]
 }
