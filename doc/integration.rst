@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The mesh output packer is delivered as one hard macro, ``mop_top``, of
-338.58 x 364.5 um in ASAP7 (release 1.4; 358.02 x 364.5 um up to 1.3). It holds the spine logic, the ring of eight
+338.58 x 364.5 um in ASAP7 (since release 1.4; 358.02 x 364.5 um up to 1.3). It holds the spine logic, the ring of eight
 256x128 SRAMs and four placed copies of the partition ``mop_part``, each with
 four staging SRAMs. A cluster places one ``mop_top``, joins its supply to the
 M9 grid, and wires lane writes, APB, scan, clocks and resets on the south
@@ -10,10 +10,9 @@ edge and the ring output and credits on the north edge. What the ports and
 registers do is specified in the Interface specification. This note collects
 what the chip team needs on top of that.
 
-The top is not signed off yet (see Known limits). The outline and pins
-below are those of release 1.4; the other figures come from release 1.1
-(commit 2cb77b7, ``doc/release-1.1.rst``) unless they name another run, and
-were not measured again on the 1.4 outline.
+The top is not signed off yet (see Known limits). Every figure below comes
+from release 1.5 (commit 42dc594: its ``make signoff`` and ``make handoff``,
+``doc/release-1.5.rst``) unless it names another run.
 
 Pins
 ----
@@ -21,25 +20,26 @@ Pins
 All signal pins lie on M5 and M7, on two edges, within the spine's 75.816
 um (x = 131.382 to 207.198 um), 1 um clear of each partition. The south edge
 holds 1,041 pins and the north edge 526, 1,567 in all. The source is the
-routed top of release 1.4 (``make signoff`` at commit 05a84d8, its final
-DEF, whose pins the LEF abstract of ``make handoff`` repeats).
+routed top of release 1.5 (its final DEF, whose pins the LEF abstract of
+``make handoff`` repeats). The pin placement follows each layout, so the
+x ranges move between releases; the edges and layers do not.
 
 =====  ==========================================  =====  ====================
 Edge   Ports                                       Pins   x (um)
 =====  ==========================================  =====  ====================
 South  ``scan_in[205:0]``, ``scan_out[205:0]``     412    132.4 to 206.1
-South  ``apb_*``                                   81     143.2 to 195.3
-South  ``presetn``                                 1      188.2
-South  ``lw_data[511:0]``                          512    145.6 to 190.4
-South  ``scan_clk``, ``pclk``, ``clk``             3      180.0 to 180.6
-South  ``test_mode``, ``scan_en``                  2      191.6, 145.6
-South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     184.1 to 193.4
+South  ``apb_*``                                   81     143.0 to 148.4
+South  ``presetn``                                 1      147.0
+South  ``lw_data[511:0]``                          512    148.7 to 192.4
+South  ``scan_clk``, ``pclk``, ``clk``             3      158.0 to 158.2
+South  ``test_mode``, ``scan_en``                  2      148.6, 148.6
+South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     144.1 to 192.7
        ``lw_slot``, ``lw_eow``, ``lw_prim``,
        ``lw_word``, ``rst_n``
-North  ``ro_data[511:0]``                          512    144.4 to 193.3
-North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     140.6 to 195.2
+North  ``ro_data[511:0]``                          512    144.5 to 192.7
+North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     139.1 to 142.0
        ``ro_last``, ``ro_credit``
-North  ``ro_valid``, ``ro_credit_ready``           2      161.7, 194.7
+North  ``ro_valid``, ``ro_credit_ready``           2      142.9, 143.0
 =====  ==========================================  =====  ====================
 
 The LEF gives every pin's exact shape. It blocks every metal layer, M1 to
@@ -52,16 +52,22 @@ Clocks
 Clock                     Period    Insertion        Insertion        Insertion
                                     at SS (ps)       at TT (ps)       at FF (ps)
 ========================  ========  ===============  ===============  ===============
-``clk``                   943 ps    548 to 747       389 to 534       300 to 416
-``pclk``                  10 ns     645 to 690       441 to 475       324 to 351
-``scan_clk``              10 ns     555 to 771       393 to 549       302 to 427
+``clk``                   943 ps    290 to 452       234 to 362       202 to 318
+``pclk``                  10 ns     472 to 517       347 to 382       279 to 308
+``scan_clk``              10 ns     309 to 559       245 to 408       208 to 336
 ========================  ========  ===============  ===============  ===============
 
-The mean arrival at the registers, which the port budgets count from, is
-694.7, 497.0 and 385.6 ps for ``clk``, 678.5, 465.9 and 343.7 ps for
-``pclk``, and 708.2, 504.5 and 390.0 ps for ``scan_clk`` (SS, TT, FF, from
-the top's sign-off run of release 1.1, commit 2cb77b7). The views are those
-of ``make handoff`` of that release.
+The mean arrival at the port registers, which the port budgets count from,
+is 418.3, 335.1 and 291.2 ps for ``clk``, 504.3, 372.0 and 299.1 ps for
+``pclk``, and 449.0, 352.9 and 302.7 ps for ``scan_clk`` (SS, TT, FF, from
+the top's sign-off run). Over all registers of both levels, the spine's
+mean is 420.0, 336.5 and 292.3 ps for ``clk``, with 68.7, 61.6 and 60.6 ps
+between the earliest and latest register (``make clock-latency``). The
+shortest insertion belongs to the ring macros, whose clocks arrive about
+50 ps before their registers'. ``pclk``'s tree is delayed so that in test
+mode ``scan_clk`` reaches the APB registers with the core's, which puts
+``pclk`` itself about 85 ps after ``clk`` at SS. The views are those of
+``make handoff`` of release 1.5.
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the APB bridge
 crosses between them inside the macro. ``scan_clk`` is used only with
@@ -145,23 +151,14 @@ With a 0 ps minimum delay outside, every input port register needs hold
 cells inside the macro. The budget counts from the reference register's
 early clock arrival and the port register is captured on its late one, 5%
 apart over the whole tree with no common-path credit, plus the 8 ps hold
-uncertainty. The top carries 1,195 hold cells for this, most of them on the
-lane-write inputs. They would go if the sender held each input for at least
-the time below after the clock's mean arrival, as measured on the routed top
-of release 1.1 (commit 2cb77b7; the layout of commit 9c47456 is the same)
-without its hold cells, worst port at the binding corner.
-This is a note on where the cells come from, not a budget: the macro meets
-hold with 0 ps.
-
-================  ====================  =============================
-Ports             Mode                  Hold after the mean arrival
-================  ====================  =============================
-``lw_*``          func, bist            75 ps (SS)
-``lw_*``          shift                 92 ps (SS)
-``scan_in``       func, bist            58 ps (SS)
-``scan_in``       shift                 75 ps (SS)
-``apb_*``         func, bist            25 ps (TT)
-================  ====================  =============================
+uncertainty. The top carries 1,265 hold cells on its port inputs for this
+(1,118 of them on the lane-write inputs, 147 on the others; ``make
+hold-classes-top``), of its 1,422 in all. With 420 ps of insertion at SS the
+derate alone asks about 40 ps. A sender that held each input that long
+after the clock's mean arrival would spare most of them. This is a note on
+where the cells come from, not a budget: the macro meets hold with 0 ps.
+The hold each port would need without its cells was measured at release
+1.1 and not again.
 
 Supply
 ------
@@ -180,10 +177,10 @@ each net, so any drop in the chip grid comes on top.
 =============  ==========  =========  ======================================
 Level          Limit       Drop       Run
 =============  ==========  =========  ======================================
-``mop_part``   1.0%        0.73%      sign-off at commit a2168b9
-                                      (VDD 0.40%, VSS 0.73%)
-``mop_top``    2.0%        1.50%      sign-off of release 1.1
-                                      (VDD 1.50%, VSS 1.50%)
+``mop_part``   1.0%        0.72%      sign-off of release 1.5
+                                      (VDD 0.31%, VSS 0.72%)
+``mop_top``    2.0%        1.55%      sign-off of release 1.5
+                                      (VDD 1.55%, VSS 1.50%)
 =============  ==========  =========  ======================================
 
 Test
@@ -199,10 +196,10 @@ of what was shifted in.
 ===================  ===========================  ==========  ==========
 Chains               Where                        Flops       Inverted
 ===================  ===========================  ==========  ==========
-``48s`` to           partition ``u_part<s>``,     256         no
-``48s + 31``         ``clk``
-``48s + 32`` to      partition ``u_part<s>``,     255         yes
-``48s + 47``         ``clk``
+``48s`` to           partition ``u_part<s>``,     245         yes
+``48s + 46``         ``clk``
+``48s + 47``         partition ``u_part<s>``,     244         no
+                     ``clk``
 192 to 201           spine, ``clk``               266         no
 202 to 204           spine, ``clk``               265         yes
 205                  spine, ``pclk`` (APB side)   65          yes
@@ -267,8 +264,8 @@ Register                          Clean run
 ``BIST_SIG4``                     ``0x11762F11``
 ================================  ==============
 
-These values come from ``make test-bist`` (the clean run) at commit a2168b9,
-and they follow from the signature rule with 1,280 reads for a partition and
+These values come from ``make test-bist`` (the clean run) of release 1.5,
+which finished after about 5,250 ns, and they follow from the signature rule with 1,280 reads for a partition and
 2,560 for the ring. After a run the SRAM contents are undefined and the ring
 is empty.
 
@@ -333,18 +330,19 @@ Known limits
   than the constraints do.
 - The Liberty views are written from the layout constraints, with the test
   and BIST selects free, so one view covers every mode.
-- One mutant survives the testbench: the partition drain's held copy of the
-  last vertex block (``last_word_block`` in ``mop_drain``) stuck loading. The
-  counts that it copies never change during a drain, so no legal input shows
-  it. The assertion ``a_fill_holds`` in ``mop_drain`` fails any simulation in
-  which a count moves during a drain.
+- Mutants of the drain's held copies of its last block numbers survive the
+  testbench (partition 23 and 110, top 98 in the release run). The counts
+  that they copy never change during a drain, so no legal input shows them;
+  ``make proofs`` proves it under the partition's input contract and the
+  top's own rules. The assertion ``a_fill_holds`` in ``mop_drain`` fails any
+  simulation in which a count moves during a drain.
 - The top's sign-off leaves one row of ``signoff/pending`` open, a fault of
   the sign-off command:
 
   ======================  ====================================================
   Row                     What is open
   ======================  ====================================================
-  ``mop_top:lvs:wells``   ``tool:`` 1,168 partition n-wells reported without
+  ``mop_top:lvs:wells``   ``tool:`` 1,248 partition n-wells reported without
                           a tap. The verdict follows the tap cell's master:
                           with the top's own (L) in place of the
                           partition's (R), the same shapes but for the

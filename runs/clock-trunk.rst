@@ -217,3 +217,32 @@ macros lost most of their 50 ps early clock at FF (macro 2 arrives 2.6 ps
 after its registers, macro 3 16.8 ps before them), because the root net is
 now the earliest place to tap; sign-off's hold into the macros passes, with
 one hold cell at a macro input, so ``clocked.tcl`` is unchanged.
+
+First release run
+-----------------
+
+The first ``make signoff`` of release 1.5 (commit 6cc0fbf) built the
+partition as run B and passed it, but the top's ECO stage failed after
+three rounds: func setup at SS stayed at -155.3 ps, on the write data of two
+ring macros (``u_ring.g_half[0].g_slice[1]`` and ``[3]``), and the routed
+top held 3,305 hold cells, 2,079 of them of the "other" class. At the tree
+step the ring macros' clocks had been hung on tree nets judged at FF alone:
+
+::
+
+  Ring clock: u_ring.g_half\[0\].g_slice\[1\].u_sram.u_macro from spine_root_net, 161 registers at 197.8 ps, macro at 144.0 ps, 264.6 um away
+  Ring clock: u_ring.g_half\[0\].g_slice\[3\].u_sram.u_macro from spine_root_net, 161 registers at 217.5 ps, macro at 157.9 ps, 303.1 um away
+  Ring clock: u_ring.g_half\[1\].g_slice\[1\].u_sram.u_macro from spine_root_net, 161 registers at 223.1 ps, macro at 183.4 ps, 348.7 um away
+
+``spine_root_net`` leaves the select at the south edge. Its path to a macro
+is a BUFx4 and up to 349 um of wire, which scales far less between FF and
+SS than the registers' path through the SLVT tree, so a lead of 54 ps at FF
+became about 200 ps at SS, which the write data's setup paid, and the
+macros' read data launched that early took the hold cells. The tap is now
+judged at SS as well as FF, by the worse of the two misses, and the macro's
+buffer is SLVT (``sram_clock.tcl``). On the same partition a trial top (run
+N, three cores) then hung every ring macro on a leaf net of the spine's
+tree 34 to 157 um away and met every mode after one ECO round (setup +40.3
+ps at SS, hold +8.9 ps at FF). The release was built again from commit
+42dc594.
+

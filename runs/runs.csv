@@ -50,3 +50,9 @@ outline-1.4-L8,mop_top,6_final,36.3,0,3.9,,,3056,24698,outline-1.4.rst
 outline-1.4-L9,mop_top,6_final,23.4,0,0.2,,,3017,24132,outline-1.4.rst
 release-1.4-part,mop_part,6_final,86.9,0,12.3,,0,12297,33342,release-1.4.rst
 release-1.4-top,mop_top,6_final,23.4,0,0.2,,0,3017,24132,release-1.4.rst
+clock-trunk-T8,mop_top,6_final,67.8,0,5.8,984,0,,,clock-trunk.rst
+clock-trunk-T9,mop_top,6_final,62.0,0,1.5,24,0,,,clock-trunk.rst
+part-tree-B,mop_part,6_final,79.7,0,13.1,,0,,,clock-trunk.rst
+release-1.5-first-top,mop_top,eco,-155.3,,-1.8,,,,,clock-trunk.rst
+release-1.5-part,mop_part,6_final,94.4,0,5.5,,0,12247,32646,release-1.5.rst
+release-1.5-top,mop_top,6_final,76.0,0,8.9,713,0,14417,24013,release-1.5.rst

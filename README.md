@@ -11,28 +11,73 @@ BIST on all 24 SRAMs and full scan.
 
 ![Routed top mop_top](doc/images/mop_top.png)
 
-*The routed top of release 1.4 (commit 05a84d8, 338.58 x 364.5 um): four
+*The routed top of release 1.5 (commit 42dc594, 338.58 x 364.5 um): four
 partitions with their placement (blue) and clock trees (gold), the east pair
 mirrored, the eight ring SRAMs (green) in the 75.816 um spine, and the pin
 edges (red). In `doc/images/`, from the same run: `mop_part.png` (the routed
-partition) and `mop_top_congestion.png` (the top's first global route).*
+partition), `mop_top_clock.png` (the top's clock tree alone: the
+partitions' trunk and the spine's tree) and `mop_top_congestion.png` (the
+top's first global route).*
 
 ## Status
 
-**Release 1.4 is commit 05a84d8.** Every figure below comes from one run of
+**Release 1.5 is commit 42dc594.** Every figure below comes from one run of
 `make signoff` on a clean clone of that commit with an empty build folder
 (both layouts, the top's ECO, sign-off with `--record` at both levels, the
-project's own checks, tests and proofs: 20 of 20 steps passed in 77 min 18 s), the
-`--release` runs of both levels on that build, and `make handoff` from it,
-unless a figure names another run. The log excerpts are in
-`runs/release-1.4.rst` and the release notes in `doc/release-1.4.rst`; the
-layouts that led there are in `runs/outline-1.4.rst`. Releases 1.3 (commit
-2a811f1, `doc/release-1.3.rst`), 1.2 (commit 8e772b3), 1.1 (commit 2cb77b7)
-and 1.0 (commit 56ede64) stay named; each rebuilds from its own commit with
-`make signoff`, against the limits of that commit. For this release none of
-them was built again.
+project's own checks, tests and proofs: 22 of 22 steps passed in 77 min 55 s), the `--release` runs of
+both levels on that build, and `make handoff` from it, unless a figure
+names another run. The log excerpts are in `runs/release-1.5.rst` and the
+release notes in `doc/release-1.5.rst`; the layouts that led there are in
+`runs/clock-trunk.rst` and `runs/top-grt-lanes.rst`. Releases 1.4 (commit
+05a84d8, `doc/release-1.4.rst`), 1.3 (commit 2a811f1), 1.2 (commit
+8e772b3), 1.1 (commit 2cb77b7) and 1.0 (commit 56ede64) stay named; each
+rebuilds from its own commit with `make signoff`, against the limits of
+that commit. For this release none of them was built again.
+
+## Release 1.5
+
+| Level | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
+|---|---|---|
+| `mop_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed (lock and record included) |
+| `mop_top` | SIGNOFF OPEN: 28 passed, lvs open | SIGNOFF FAIL: 29 passed, lvs failed (the same `tool:` row; nothing may be open under the release bars) |
+
+Release 1.5 rebuilds the clock trees of both levels on release 1.4's RTL,
+constraints, outline and limits. The spine's registers now sit 420 ps
+after the `clk` pin at SS (709 ps at 1.4), and the spread over all
+registers fell from 208 to 69 ps. The clock plan is in `doc/plan.rst`
+(Clock tree), and a review of it before layout gave eight findings, R5-1
+to R5-8 of `doc/design_review.rst`.
+
+- The partitions' clock pins hang on a planned trunk from the clock select
+  (`flow/mop_top/partition_trunk.tcl`), and the spine's tree starts from a
+  buffer at the middle of its registers; every tree buffer of both levels
+  is SLVT. The partition's own tree fell from 276 to 167 ps at SS.
+- `make clock-latency` splits the latency by segment at SS, TT and FF, and
+  its probe fails on a bad input; both run in `make signoff`.
+- The lane input registers split at the spine's centre line, which cut the
+  top's first global route's overflow (`runs/top-grt-lanes.rst`).
+- The top's ECO rounds go on to the top's targets, 34 ps of setup and 5 ps
+  of hold (`tools/`).
+
+| Figure (release run) | 1.4 | 1.5 | Target |
+|---|---|---|---|
+| `clk` latency at SS, spine mean (`make clock-latency`) | 709.1 ps | 420.0 ps | at most 500, aiming at 400: met |
+| `clk` latency at TT / FF, spread at SS | 510.6 / 398.0 / 207.7 ps | 336.5 / 292.3 / 68.7 ps | recorded: met |
+| Port registers from their mean, SS / TT / FF | 45.5 / 31.1 / 23.5 ps | 15.6 / 13.7 / 16.7 ps | within 47.15: met |
+| Top setup at SS, every mode | +23.4 ps | +76.0 ps | not below +33.6: met |
+| Flat func setup at SS | +11.6 ps | +60.0 ps, 12 of 12 | not below +21.8: met |
+| Top hold at FF | +0.2 ps | +8.9 ps | not below +5.0: met |
+| Top hold cells | 1,592 | 1,422 | at most 1,401: **missed** |
+| Top `cell_area_um2` / `power_mw` | 3,017.39 / 187.72 | 3,026.59 / 187.69 | at most 3,012.59 / 187.11: **missed** |
+| Top global route before detailed routing | 1,648 tracks over | 713 tracks over | none: **missed** |
+| Top IR drop, VDD / VSS | 1.55% / 1.50% | 1.55% / 1.50% | at most 2.0%: met |
+| Partition / spine utilization | 52.0% / 50.0% | 51.8% / 50.0% | 51 to 53% / 49 to 51%: met |
+| Partition setup at SS / hold at FF | +86.9 / +12.3 ps | +94.4 / +5.5 ps | not below +44.6 / met: met |
+| Partition `cell_area_um2` / `power_mw` / hold cells | 6,611.45 / 29.91 / 1,080 | 6,560.93 / 29.89 / 359 | at most 6,744 / 30.50 / 1,100: met |
 
 ## Release 1.4
+
+Release 1.4 is commit 05a84d8; its figures come from its own release run (`doc/release-1.4.rst`).
 
 | Level | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
 |---|---|---|
@@ -182,30 +227,31 @@ which leaves the synthesized netlist byte-identical.
 ## Targets and results
 
 Each figure names the run that made it. "Release run" is `make signoff` at
-commit 05a84d8 (layout and sign-off both made there; `runs/release-1.4.rst`).
-The 1.3 figures are beside this release's in `doc/release-1.4.rst`, and the
-earlier ones in the release notes of 1.0 to 1.3. Timing figures rest on the
+commit 42dc594 (layout and sign-off both made there; `runs/release-1.5.rst`).
+The 1.4 figures are beside this release's in `doc/release-1.5.rst`, and the
+earlier ones in the release notes of 1.0 to 1.4. Timing figures rest on the
 kit's typical-only SRAM model, derated 10%, so they are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +86.9 ps, hold +12.3 ps in func, bist and shift | release run, partition sign-off |
-| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +23.4 ps at SS (+33.6 at 1.3: listed as missed), hold +0.2 ps at FF, in func, bist and shift | release run, top sign-off (`runs/outline-1.4.rst` for how) |
+| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +94.4 ps, hold +5.5 ps in func, bist and shift | release run, partition sign-off |
+| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +76.0 ps at SS, hold +8.9 ps at FF, in func, bist and shift | release run, top sign-off (`runs/clock-trunk.rst` for how) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
 | Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | release run: top sign-off and `make eco-top` |
-| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 45.5 / 31.1 / 23.5 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
-| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +11.6 ps at SS (+21.8 at 1.3: listed as missed), hold +0.3 ps at FF; every loaded net annotated; every partition port group met (tightest: `u_part3`'s scan outputs, +11.6 ps of setup at SS; the drain data groups +57.0, +62.4, +63.5 and +92.2 ps) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
-| Utilization | partitions 52%, spine 50% | partition 52.0% (131.382 x 180 um), spine 50.0% (75.816 um wide), routed | `make check-part` and `make check-top` in the release run; `doc/plan.rst`, Floorplan |
+| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 15.6 / 13.7 / 16.7 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
+| Clock latency at the `clk` pin | (plan: at most 500 ps at SS) | spine's registers 420.0 / 336.5 / 292.3 ps after the pin at SS / TT / FF, all registers within 68.7 / 61.6 / 60.6 ps | release run: `make clock-latency` |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +60.0 ps at SS, hold +8.8 ps at FF; every loaded net annotated; every partition port group met (tightest: `u_part3`'s scan outputs, +60.0 ps of setup at SS; the drain data groups +94.9, +112.6, +129.8 and +163.5 ps) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
+| Utilization | partitions 52%, spine 50% | partition 51.8% (131.382 x 180 um), spine 50.0% (75.816 um wide), routed | `make check-part` and `make check-top` in the release run; `doc/plan.rst`, Floorplan |
 | Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
-| SLVT share | at most 35% | partition 1.8%, spine 11.7% | `make check-part` and `make check-top` in the release run |
-| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.55%, VSS 1.50%; partition VDD 0.25%, VSS 0.71% | release run, both sign-off runs |
-| Scan chains with clock gating | at most 300 flops a chain | partition 48 of 244 or 245; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed | release run: `make scan-top` (`runs/top-scan-domains.rst`) |
+| SLVT share | at most 35% | partition 3.1%, spine 13.8% | `make check-part` and `make check-top` in the release run |
+| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.55%, VSS 1.50%; partition VDD 0.31%, VSS 0.72% | release run, both sign-off runs |
+| Scan chains with clock gating | at most 300 flops a chain | partition 48 of 244 or 245; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed, longest 266 | release run: `make scan-top` (`runs/top-scan-domains.rst`) |
 | BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | release run: `make test-bist` and `make test-bist-netlist`, 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (`runs/bist-netlist.rst`) |
 | Lane write to staging, every partition | at most 8 edges | 6 | release run: `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | release run: `make test-probe` |
 | Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` in both sign-off runs of the release run |
-| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 157,500: 33,342 a partition (1,080 hold cells, 3.2%), 24,132 spine (1,592 hold cells, 6.6%; 2,003 at 1.3) | release run: `make check-part`, `make check-top`, `make hold-classes`, `make hold-classes-top`; `doc/plan.rst`, Sizes |
+| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 154,597: 32,646 a partition (359 hold cells, 1.1%), 24,013 spine (1,422 hold cells, 5.9%; 1,592 at 1.4) | release run: `make check-part`, `make check-top`, `make hold-classes`, `make hold-classes-top`; `doc/plan.rst`, Sizes |
 | `die_area_um2` | partition at most 23,700, top at most 124,100 | 23,649 and 123,412 | release run, both sign-off runs |
 | Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
 
@@ -245,6 +291,7 @@ installed on the build machine. Murphi models need the Debian package
 | `make eco-top` | ECO rounds on the routed top: extraction, every mode at SS, TT and FF, repair and incremental routing until all meet |
 | `make clocks-top` | The top's port register groups and clock domains at SS, TT and FF, and its hold cells by path class |
 | `make flat-top` | Flat timing of both levels on their sign-off netlists and parasitics |
+| `make clock-latency`, `make clock-latency-probe` | The `clk` latency by segment at SS, TT and FF on the same netlists and parasitics, and the script failing on a bad input |
 | `make handoff` | The hand-off views of both levels into `build/handoff`, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
 | `make proofs`, `make proofs-probe` | The proofs that mutants 23, 108 and 98 change no port under legal inputs, with cover tasks; and each proof's check failing on a variant that a legal input distinguishes (`runs/mutant-proofs.rst`) |
@@ -265,47 +312,40 @@ The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
 - `mop_top:lvs:wells` is a `tool:` row, read again with the sign-off
-  command at version 1.6d for this release: 1,200 partition n-wells without
-  a tap (1,228 at 1.3). Cut down to one n-well, the partition passes drc and
-  lvs at its own level and fails in a small top with nothing touching it.
-  With its taps given the top's own tap master (L in place of R, the same
-  shapes but for the threshold marker) the same well passes. A partition
-  n-well fails exactly when it holds a logic cell of a master that the top
-  also places (`runs/wells-cut.rst`, `scripts/wells_cut.sh`), and a small
-  block of nine logic cells follows the same rule well for well
+  command at version 1.6d for this release: 1,248 partition n-wells without
+  a tap (1,200 at 1.4, and still 1,200 when the 1.4 layout was read again
+  with the same version). Cut down to one n-well, the partition passes drc
+  and lvs at its own level and fails in a small top with nothing touching
+  it. With its taps given the top's own tap master (L in place of R, the
+  same shapes but for the threshold marker) the same well passes. A
+  partition n-well fails exactly when it holds a logic cell of a master that
+  the top also places (`runs/wells-cut.rst`, `scripts/wells_cut.sh`), and a
+  small block of nine logic cells follows the same rule well for well
   (`scripts/wells_case.sh`). The design is not changed for it. The
   project's own per-well tap count on the top's merged GDS stands in (`make
   well-taps`, in `make signoff`): 2,630 n-wells with 2 to 9 taps each. It is
   seen to fail on a GDS with one n-well's taps removed (`make
   well-taps-probe`).
-- `top-setup` (missed): the top's setup slack at SS is +23.4 ps, against
-  +33.6 ps at 1.3 and +110.7 ps at 1.2, and flat func setup +11.6 ps
-  against +21.8 ps. Setup is met in every mode and corner. The worst ends
-  are the lane-write and scan crossings between the south edge and the
-  north pair, and a partition output into the ring write gate's enable;
-  the attempts are in `runs/outline-1.4.rst` (L3, L8, L9) and
-  `runs/part-recovery.rst`.
-- `top-hold-cells` (missed): 1,592 hold cells against at most 1,401, 1,210
-  of them on the lane inputs for hold at SS, where the 5% derate on about
-  800 ps of insertion delay asks some 80 ps a path. The partition keeps 995
-  on its port inputs for the same reason at its 20 ps minimum input delay;
-  `doc/integration.rst` gives the sender hold time that would remove them
-  (a note, not a budget).
-- `top-area-power` (missed): 3,017.39 um2 and 187.72 mW against 1.3's
-  3,012.59 um2 and 187.11 mW.
-- The top's first global route ends with 1,648 tracks over capacity (22 at
-  1.3), along the west lane of the narrower spine; detailed routing ended
-  clean, but the layout has less routing room than 1.3's
-  (`runs/outline-1.4.rst`).
-- The top's hold slack at FF is +0.2 ps, met but thin. The layout's hold
-  repairs pad only the ends that miss (`tools/`), and the ECO rounds judge
-  hold against 0 ps.
-- The tree's largest group of BUFx12 buffers is nine within an 8 um square
-  at the north end of the spine; the top's drop is 1.55% (limit 2.0%).
+- `top-hold-cells` (missed): 1,422 hold cells against at most 1,401 (1,592
+  at 1.4), 1,118 of them on the lane inputs, whose budget counts from the
+  port registers' mean arrival, early by the 5% derate, while their
+  registers capture late by as much (`doc/release-1.5.rst`, Top hold cells
+  by class).
+- `top-area-power` (missed): 3,026.59 um2 and 187.69 mW against 1.3's
+  3,012.59 um2 and 187.11 mW (1.4: 3,017.39 and 187.72).
+- `top-grt-overflow` (missed): the top's global route before detailed
+  routing leaves 713 tracks over the adjusted capacity, all with free
+  tracks (1,648 at 1.4), mostly M6 at the ring columns' edges; detailed
+  routing ends clean. A lower M6 reserve at global route left 24 tracks but
+  hold at FF at +1.5 ps after three ECO rounds (`runs/top-grt-lanes.rst`).
+- The partition's hold at FF is +5.5 ps (+12.3 at 1.4), met, and the
+  staging macros' early clock inside it shrank with its faster tree; the
+  hold into the macros passes at sign-off (`runs/clock-trunk.rst`).
 - Mutant survivors of the release draw: partition 23 and 110 and top 98
   survive in the sign-off command's count and are proved unobservable under
-  legal inputs (`make proofs`, `runs/mutant-proofs.rst`). The bars pass: 29
-  of 30 and 19 of 20 at the partition, 30 of 30 and 19 of 20 at the top.
+  legal inputs (`make proofs`, `runs/mutant-proofs.rst`). The partition's
+  `--release` run, which counts the design's own bench alone, also lists
+  107, which only the partition's own bench catches. The bars pass.
 - Of 1.2's second draw (`--seed 2`), partition 2 and 4 and top 93 are not
   answered by a test or a proof: no port differed from the design's in any
   cycle of any bench run at 1.2, and `doc/release-1.2.rst` gives why no
