@@ -49,7 +49,7 @@ ci:
 # project's own checks. Each step runs, the summary line counts them, and the
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
-  signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe flat-top clock-latency clock-latency-probe port-budgets \
+  signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe wells-rule wells-rule-probe flat-top clock-latency clock-latency-probe port-budgets \
   test-bist test-bist-netlist test-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
@@ -212,6 +212,28 @@ well-taps-probe:
 	    echo "well-taps-probe: $$name.gds: '$$found' n-wells without a tap, $$wanted wanted"; cat $(WELL_TAPS_PROBE)/$$name.log; exit 1; fi; \
 	  echo "well-taps-probe: $$name.gds fails on $$found n-wells without a tap, as it should"; \
 	done
+
+# The rule of the lvs wells tool row, counted on the layouts: a partition
+# n-well fails at the top when it holds a logic cell of a master that the
+# top also places. The count must equal the sign-off report's. The probe
+# renames the partition's masters in a copy, so no well shares one, and
+# passes only when the comparison then fails.
+WELLS_RULE_LEVEL ?= mop_top
+WELLS_RULE_TOP_DEF ?= $(TOP_FINAL)/mop_top.def
+WELLS_RULE_PART_DEF ?= $(PART_FINAL)/mop_part.def
+WELLS_RULE_PROBE := $(BUILD)/wells_rule_probe
+.PHONY: wells-rule wells-rule-probe
+wells-rule:
+	$(PYTHON_EXE) scripts/wells_rule.py $(WELLS_RULE_PART_DEF) $(WELLS_RULE_TOP_DEF) \
+	  --report $(BUILD)/signoff/$(WELLS_RULE_LEVEL)/report.json
+
+wells-rule-probe:
+	@mkdir -p $(WELLS_RULE_PROBE)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_\(R\|L\|SL\) /_ASAP7_75t_\1probe /' $(WELLS_RULE_PART_DEF) > $(WELLS_RULE_PROBE)/mop_part.def
+	@if $(PYTHON_EXE) scripts/wells_rule.py $(WELLS_RULE_PROBE)/mop_part.def $(WELLS_RULE_TOP_DEF) \
+	  --report $(BUILD)/signoff/$(WELLS_RULE_LEVEL)/report.json > $(WELLS_RULE_PROBE)/probe.log 2>&1; then \
+	  cat $(WELLS_RULE_PROBE)/probe.log; echo "wells-rule-probe: the rule matched the report with no shared master"; exit 1; fi
+	@tail -2 $(WELLS_RULE_PROBE)/probe.log; echo "wells-rule-probe: the comparison fails with no shared master, as it should"
 
 signoff:
 	@pass=0; fail=0; failed=""; \

@@ -295,3 +295,25 @@ Not run: the sign-off runs of the rebuilt tops (a), (b) and (c), which the
 script reaches only after case (p) and the routed partition, and case (p).
 We ran no drc on the tops. The rule column counts each well's masters in the
 block's and top's final DEFs.
+
+Counted again on later layouts
+------------------------------
+
+``scripts/wells_rule.py`` (``make wells-rule``) counts the rule on a
+partition DEF and a top DEF: it takes the partition's n-wells, two rows each
+from its first row, and counts those that hold a logic cell of a master that
+the top places itself, fill, decap and tap cells aside, times the copies.
+It compares the count with the lvs wells item of the top's sign-off report
+and fails if they differ. ``make wells-rule-probe`` renames every master of
+the partition in a copy of its DEF, so that no well shares one, and passes
+only when the comparison then fails.
+
+=========================  ===========  ============  =============
+Layout                     Rule, copy   Rule, top     lvs wells
+=========================  ===========  ============  =============
+Release 1.4 (0ffded2 run)  300 of 332   1,200         1,200
+Release 1.5 (42dc594 run)  312 of 332   1,248         1,248
+=========================  ===========  ============  =============
+
+Both were read from the release runs' final DEFs and sign-off reports.
+Which cells brought the 12 more wells a copy at 1.5 was not broken down.
