@@ -79,17 +79,17 @@ signoff-top-own:
 # Proofs that the drain mutants 23 and 108 of the partition's mutant draw
 # change no port of the partition under its input contract, and 98 of the
 # top's (108's change in u_part2) no port of the top under its input rules
-# (tests/formal, runs/mutant-proofs.rst). The mutants are patches of
-# rtl/mop_drain.sv. The RTL's concurrent drain-hold assertion is
-# taken out of the copies, because the prover does not read that form; the
-# proof states and proves the same property. Each probe runs a check on a
-# variant that a legal input distinguishes (an assumption dropped, or at the
-# top a spine whose ready ignores the end of a workgroup) and passes only when
-# the prover then finds a trace in which the drains' outputs differ. An
-# undecided or timed-out proof fails. proofs-lane15 proves that no port of the
-# partition reads lane 15 of the release 1.2 assembler's partial rows, which
-# the current RTL no longer holds; its probe drains one lane more of a
-# partial row.
+# (tests/formal). The mutants are patches of rtl/mop_drain.sv. The RTL's
+# concurrent drain-hold assertion is taken out of the copies, because the
+# prover does not read that form; the proof states and proves the same
+# property. Each probe runs a check on a variant that a legal input
+# distinguishes (an assumption dropped, or at the top a spine whose ready
+# ignores the end of a workgroup) and passes only when the prover then finds
+# a trace in which the drains' outputs differ. An undecided or timed-out
+# proof fails. proofs-lane15 proves that no port of the partition reads lane
+# 15 of the partial rows of the assembler that
+# tests/formal/lane15_assembler.patch restores, which the current RTL no
+# longer holds; its probe drains one lane more of a partial row.
 FORMAL := $(BUILD)/formal
 FORMAL_PROOFS := drain_proof:m23 drain_proof:m108 drain_proof:cover top_proof:m98 top_proof:top_cover
 FORMAL_PROBES := drain_proof:m23_probe drain_proof:m108_probe top_proof:m98_probe
@@ -138,8 +138,8 @@ proofs-probe: formal-src
 	  else echo "proofs-probe: $$task did not fail on the claim, see $(FORMAL)/$$task.log"; tail -5 $(FORMAL)/$$task.log; fail=1; fi; \
 	done; test $$fail -eq 0
 
-# The lane-15 proof takes 7 to 9 minutes, too long for CI, so it runs with
-# its probe (1 to 3 minutes) only in make signoff.
+# The lane-15 proof is too long for CI, so it runs with its probe only in
+# make signoff.
 proofs-lane15:
 	@fail=0; \
 	$(MAKE) --no-print-directory proofs FORMAL_PROOFS=lane15_proof:lane15 || fail=1; \
@@ -150,7 +150,7 @@ proofs-lane15:
 # partitions under the top's input rules; its probe takes a BIST start
 # sequence that does not wait for the slots to empty. proofs-vbase proves that
 # no port of the partition reads dr_vbase outside the grant; its probe loads
-# the vertex base one cycle late (runs/formal-bist-vbase.rst).
+# the vertex base one cycle late.
 .PHONY: proofs-bist-rule proofs-vbase
 proofs-bist-rule:
 	@fail=0; \
@@ -190,7 +190,7 @@ layout-digests:
 # The project's own per-well tap count on the top's merged GDS, through the
 # partitions too. It stands in for the sign-off command's lvs wells item at
 # the top, whose verdict follows the name of the top's own tap cell
-# (signoff/pending, runs/wells-cut.rst). The probe removes the taps of one
+# (signoff/pending). The probe removes the taps of one
 # n-well of the top's rows and one of the partition's, and passes only when
 # the count then fails on exactly those n-wells.
 WELL_TAPS_GDS ?= $(TOP_FINAL)/mop_top.gds

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Cut-down copies of the routed partition for the top's lvs wells item, in
-# build/wellcut (runs/wells-cut.rst). Each cut is made in the routed
-# database by scripts/wells_cut.tcl, streamed again as the flow streams the
-# partition, run through its own drc and lvs, and run through lvs alone in a
-# small top that holds it 1 um clear of the top's own rows.
+# build/wellcut. Each cut is made in the routed database by
+# scripts/wells_cut.tcl, streamed again as the flow streams the partition,
+# run through its own drc and lvs, and run through lvs alone in a small top
+# that holds it 1 um clear of the top's own rows.
 #
 # Needs the routed partition (make signoff-part-layout) and its sign-off run
 # in build/signoff/mop_part.
@@ -112,9 +112,9 @@ design_json() {
 EOF
 }
 
-# Every case of runs/wells-cut.rst: the small top, then each cut with the
-# checks that the record gives it. "all:K/N" runs every Nth case from the
-# Kth, so that N streams can go side by side once the small top is laid out.
+# Every case: the small top, then each cut with the checks that it needs.
+# "all:K/N" runs every Nth case from the Kth, so that N streams can go side
+# by side once the small top is laid out.
 cases="whole:top band_146_185:top nowires_146_185:top band_160_160:both nowires_160_160:top
   nostraps_160_160:top turned_160_160:top fill_160_160_160_%:top fill_160_160_160_SDFH%:top
   fill_160_160_160_AO%,OA%:top fill_160_160_160_~INVx1%:top fill_160_160_160_~BUFx2%:top

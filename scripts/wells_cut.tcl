@@ -1,7 +1,7 @@
-# A cut-down copy of the routed partition, for the top's lvs wells item
-# (runs/wells-cut.rst). Reads the routed database, applies one cut, and
-# writes the cut's DEF and gate netlist. The outline, rows, ports and supply
-# rails stay as they are, so the partition's LEF still describes the cut.
+# A cut-down copy of the routed partition, for the top's lvs wells item.
+# Reads the routed database, applies one cut, and writes the cut's DEF and
+# gate netlist. The outline, rows, ports and supply rails stay as they are,
+# so the partition's LEF still describes the cut.
 #
 #   CUT_DATABASE  routed database
 #   CUT_OUT       output prefix (writes PREFIX.def and PREFIX.v)

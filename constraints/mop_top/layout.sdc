@@ -20,7 +20,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   source [file join [file dirname [info script]] test_ports.sdc]
   # The raw rst_n paths count against the test clock's budgets at 10 ns in
   # shift and capture. Against the functional 943 ps and the test outputs'
-  # 4 ns they could never be met, and repair then resized cells across the
+  # 4 ns they can never be met, and repair would resize cells across the
   # whole spine, so layout leaves them to those modes.
   set_false_path -setup -from [get_ports rst_n] -to [get_clocks scan_clk]
 }

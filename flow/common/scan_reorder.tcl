@@ -1,11 +1,8 @@
-# Scan chains stitched again once the tree is built. A shift step between
-# two flops on different clock leaves sees their skew, and a step into a
-# leaf that the clock reaches later than the one it leaves needs hold cells.
-# So the flops are dealt to the chains a whole leaf at a time, the leaves
-# taken in the order of their height as the chains' pins are, and each
-# chain runs through its leaves from the latest clock arrival at the fast
-# corner to the earliest, after its earliest leaf. Every chain keeps its length, so its inversion
-# and the top's flush are unchanged.
+# Scan chains stitched again by clock leaf, once the tree is built
+# A step into a leaf that the clock reaches later than the one it leaves
+# needs hold cells, so each chain takes whole leaves and, after its earliest
+# leaf, runs from the latest arrival to the earliest. Every chain keeps its
+# length, so its inversion and the top's flush are unchanged.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -41,15 +41,13 @@ export PDN_TCL = flow/mop_part/pdn.tcl
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = flow/mop_part/placed.tcl
 
-# Clock tree. The tree is built on M5's resistance, with the staging
-# macros' clock pins held off it and rejoined early (clock.tcl, clocked.tcl).
-# Timing is repaired only after the port budgets follow the tree, so the
-# stock repair inside the tree step is skipped. A clock gate with at most
-# GATE_LEAF_SINKS registers (one assembler word) then drives them through one
-# leaf buffer (tree_edits.tcl).
+# Clock tree. The staging macros' clock pins are held off it and rejoined
+# early (clock.tcl, clocked.tcl). Timing is repaired only after the port
+# budgets follow the tree, so the stock repair inside the tree step is
+# skipped. A clock gate with at most GATE_LEAF_SINKS registers (one assembler
+# word) then drives them through one leaf buffer (tree_edits.tcl).
 # The tree's buffers are SLVT, because the partition's insertion delay sets a
-# floor under the top's latency. At SS an SLVT stage takes about a third less
-# than an RVT BUFx12, and the tree's 456 buffers stay a small share of cells.
+# floor under the top's latency.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
@@ -59,13 +57,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PART_LAYOUT_SDC        = constraints/mop_part/layout.sdc
 export SRAM_CLOCK_LEAD        = 50
 export GATE_LEAF_SINKS        = 40
-# The repairs pad only the ends under the hold margin (tools/hooks), and the
-# routed port and scan input paths came out up to 11 ps below their global
-# route estimates, so the margin is 15 ps.
+# The repairs pad only the ends under the hold margin (tools/hooks). The
+# margin is 15 ps because routed port and scan input paths read below their
+# global route estimates.
 export HOLD_SLACK_MARGIN      = 15
 # With the SLVT tree the repair after the tree starts close to met and stops
-# at its margin, and sign-off setup at SS then came out at +38 ps with a
-# margin of 10, so the repairs keep 40 ps in hand.
+# at its margin, so the margin sets the partition's setup at sign-off.
 export SETUP_SLACK_MARGIN     = 40
 
 # Global route

@@ -1,11 +1,8 @@
-# APB tree delayed to the core tree. In test mode scan_clk drives both roots,
-# and the capture paths between the two domains (the bridge's request,
-# address, write data and response) and the APB ports in shift are then timed
-# on one clock. A chain of buffers right after the APB clock mux, which
-# carries both pclk and scan_clk, brings scan_clk's mean arrival at the pclk
-# registers to its mean at the clk registers, scored by the worse of the slow
-# and fast corners. pclk's own ports follow its mean arrival, and its
-# crossings into clk are bounded without clock latency, so neither moves.
+# APB tree delayed to the core tree's latency under scan_clk
+# In test mode scan_clk drives both roots, and the capture paths between the
+# two domains are then timed on one clock. The delay leaves pclk's own timing
+# alone, since its ports follow its own mean arrival and its crossings into
+# clk are bounded without clock latency.
 
 set block [ord::get_db_block]
 
@@ -72,6 +69,8 @@ proc apb_offset {apb_pins core_pins} {
 }
 proc score {offsets} { tcl::mathfunc::max {*}[lmap offset $offsets { expr {abs($offset)} }] }
 
+# Buffers after the mux while they bring the two means closer at the worse
+# corner
 set before [apb_offset $apb_pins $core_pins]
 set offsets $before
 set added 0

@@ -15,8 +15,7 @@ puts "Clock tree: $held ring macro clock pins held off the tree"
 
 # Only the root nets get the tree's wider rule. With the partitions' insertion
 # delay in their models the tree builder gives it to every level, whose wires
-# then take three tracks each in the lanes where the global route overflows
-# (1,832 against 1,246 over capacity on the same placement without them).
+# then take three tracks each in the lanes where the global route overflows.
 set_cts_config -apply_ndr root_only
 
 # Input buffers on clk and pclk. Port buffering passes over clock nets, so

@@ -35,10 +35,10 @@ export POST_TAPCELL_TCL = $(TOP_FLOW)/regions.tcl
 export FASTROUTE_TCL = $(TOP_FLOW)/routing.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
-# The lanes are 19 um wide, so macros get no placement halo beyond the rows' own
+# The lanes are about 21 um wide, so macros get no placement halo beyond the rows' own
 export MACRO_PLACE_HALO = 0 0
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
-# Over 1,000 pins share the spine's 72 um of south edge, so pins take M7 as well as M5.
+# Over 1,000 pins share the spine's south edge, so pins take M7 as well as M5.
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5 M7
 export MIN_ROUTING_LAYER = M2
@@ -54,20 +54,8 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree (doc/plan.rst, Clock tree)
-# SLVT buffers on M5's resistance, for the spine's registers alone, hung from
-# a buffer at the spine's middle. The ring macros' and the partitions' clock
-# pins are held off the tree (clock.tcl). After the tree the partitions join
-# a trunk of their own, the ring macros rejoin early, the APB tree is delayed
-# to the core tree's latency under scan_clk and clock gates off the mean move
-# along the tree (post_cts.tcl). An SLVT stage takes about a third less than
-# an RVT BUFx12 at SS, and the delay cells that move branches against the
-# tree are SLVT too, so that their offsets scale with it between corners.
-# Each edit stays because the new tree still needs it: the ring macros need
-# 50 ps of hold at every corner and would get an early tree of their own; in
-# test mode scan_clk times the capture paths between the APB and core
-# domains; the builder still leaves gated branches up to 20 ps off the mean;
-# and the partitions' pins still took chains at global route
-# (runs/clock-trunk.rst).
+# The tree holds the spine's registers alone. The ring macros and the
+# partitions are held off it (clock.tcl) and joined after it (post_cts.tcl).
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 30
 export CTS_CLUSTER_DIAMETER = 60
@@ -92,9 +80,9 @@ export MOP_TOP_SDC = $(SDC_FILE)
 # call for them, judged on global-route estimates (partition_clock.tcl); the
 # partition's view step writes its mean register arrival beside its views.
 export MOP_PART_VIEWS = $(PART_VIEWS)
-# A chain may leave the paths across a partition's pins no less setup than
-# this on global-route estimates, since the routed scan outputs came out
-# about 15 ps below them; the top's setup target is 33.6 ps.
+# Setup that a partition's clock chain must leave across the partition's
+# pins on global-route estimates. It stands above the top's setup target of
+# 33.6 ps to leave room for routing.
 export PARTITION_CLOCK_SETUP_FLOOR = 40
 # Hold is repaired first at global route, on the whole tree (post_cts.tcl)
 export HOLD_SLACK_MARGIN = 5

@@ -1,17 +1,4 @@
-# Clock gates whose registers sit off the mean. The tree builder balances a
-# gated branch against the free ones only coarsely. After the tree, on
-# placement estimates (post_cts.tcl), each gate with 16 or more registers
-# may move its clock input to the tree net that brings its registers nearest
-# the mean arrival of all registers, scored by the worse of the slow and fast
-# corners. A move stands only if it improves that score and keeps every port
-# register behind the gate within PORT_WINDOW ps of the mean at both
-# corners. Gates of output port registers move only while their registers
-# stay at or after the mean at both corners, since an early move would eat
-# the outputs' hold. At global route (pre_route.tcl, GATE_CLOCK_SCOPE =
-# late_ports), where the routed tree's arrivals first show, only gates of
-# port registers more than PORT_GATE_LATE ps after the mean move, and only up
-# their own branch, because a move to any other tap is judged without the
-# route of its new clock wire (runs/outline-1.4.rst).
+# Clock gates whose registers sit off the mean arrival, moved along the tree
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -138,6 +125,8 @@ proc unfeed_gate {gate original made} {
   foreach {buffer net} $made { odb::dbNet_destroy $net }
 }
 
+# Gates of 16 or more registers, scored by the worse of the slow and fast
+# corners
 set moved 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -159,8 +148,10 @@ foreach gate [$block getInsts] {
   lassign [$gate getLocation] gate_x gate_y
   set ranked {}
   if {$scope eq "late_ports"} {
-    # The two tree nets above the gate's own, the upper one also through one
-    # or two delay buffers
+    # At global route a gate moves only up its own branch, because a move to
+    # another tap is judged without the route of its new clock wire. The
+    # candidates are the two tree nets above the gate's own, the upper one
+    # also through one or two delay buffers.
     set net $old_net
     foreach level {1 2} {
       set driver [lindex [lmap term [$net getITerms] { if {![$term isOutputSignal]} continue; $term getInst }] 0]
@@ -194,6 +185,8 @@ foreach gate [$block getInsts] {
       puts [format "Gate clock: %s from %s through {%s} would be %.1f ps off the mean (port registers %.1f), earliest %.1f" \
         [$gate getName] $net $cells $worst_mean $worst_port $early]
     }
+    # Output port registers may not move before the mean (10 ps before it at
+    # global route), since an early move eats the outputs' hold
     if {$drives_outputs && $early < $least_offset} continue
     if {$worst_port <= $window && $worst_mean < [lindex $best 0]} { set best [list $worst_mean $worst_port $net $cells] }
   }

@@ -1,12 +1,9 @@
-# The lane inputs' clock gate, aimed early, at global route after the other
-# gate moves (pre_route.tcl). A lane input's budget counts from the port
-# registers' mean arrival, early by the 5% derate, and its register captures
-# late by as much, so at FF each of the 537 inputs took two delay cells, about
-# 35 ps (runs/clock-trunk.rst). The beat registers behind this gate are those
-# registers, and they launch the lane-write crossings to the partitions. A
-# beat branch LANE_INPUT_LEAD ps before the mean at FF takes most of that
-# padding away and gives the crossings as much setup, while every lane input
-# register stays within PORT_WINDOW ps of the mean at both corners.
+# Lane inputs' clock gate, moved up its branch to clock early
+# The lane inputs' budget counts from the mean clock arrival, early by the
+# derate, and their registers capture late by as much. Clocking the beat
+# branch LANE_INPUT_LEAD ps before the mean at FF saves most of the hold
+# padding that this asks for, and gives the lane-write crossings as much
+# setup.
 
 set block [ord::get_db_block]
 set corners {slow fast}

@@ -37,9 +37,9 @@ if {$partitions != 4} { error "macros.tcl: found $partitions partitions, not 4" 
 # The west column holds slices 0 and 1, pins facing west; the east column
 # slices 2 and 3, pins facing east. In each column the lower slice sits in the
 # south half, and each slice's even macro lies just below its odd one.
-# Stacked macros stand two M4 pitches apart: abutted, the router left a
-# spacing marker at every join, between a pin wire and the next macro's M4
-# obstruction.
+# Stacked macros stand two M4 pitches apart, because abutted macros leave
+# the router a spacing marker at every join, between a pin wire and the next
+# macro's M4 obstruction.
 set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set m4_pitch [[[$database getTech] findLayer M4] getPitch]
 set ram_step [expr {$ram_height + 2 * $m4_pitch}]

@@ -1,28 +1,14 @@
-# Partition clocks against the spine's registers. The tree builder balances
-# each partition's clock pin against the spine's registers with the
-# partition's insertion delay from its Liberty view, on placement estimates.
-# Those estimates put the spine's own leaves 60 to 80 ps earlier than the
-# routed tree at the fast corner, while the partition's insertion is exact, so
-# after routing the partitions' registers came ahead of the spine's, and the
-# paths out of the partitions took over a thousand hold cells
-# (runs/top-partition-clock.rst).
-#
-# At the start of the global-route stage, before its repairs, the layout is
-# routed globally and timed on those estimates, which came
-# within about 12 ps of the routed tree. Each partition's clock pin gets the
-# chain of delay buffers, from a short list, that leaves the least to repair
-# on the paths through the partition's pins, in and out: the total negative
-# hold slack at the fast corner plus each direction's worst negative setup
-# slack at the slow corner. No chain may push either direction's worst setup
-# below PARTITION_CLOCK_SETUP_FLOOR or below where it stood. The chain stands
-# outside the partition's edge beside its pin. The partition's mean register
-# arrival, which its view step writes (mop_part_CORNER.clock), is logged
-# against the spine's mean before and after.
+# Partition clock chains against the spine's registers
+# Each partition's clock pin takes a chain of delay buffers, chosen on a
+# global route, because the tree builder balances the pin on placement
+# estimates that put the spine's own leaves too early.
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set corners {slow fast}
 
-# The partition's mean register clock arrival behind its pin, per corner
+# The partition's mean register clock arrival behind its pin, per corner,
+# as the partition's view step writes it
 set inner [dict create]
 foreach corner $corners {
   set file [file join $::env(MOP_PART_VIEWS) mop_part_$corner.clock]
@@ -152,12 +138,12 @@ proc boundary {part} {
 }
 
 set before [offsets $parts $corners $inner $spine]
+
+# Candidate chains, scored by what they leave to repair
 set chains [list {} BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} \
   {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} {BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}]
-# Setup that a chain must leave each direction, on global-route estimates,
-# unless it stood lower before. With a floor of zero, the north pair took a
-# chain that left the scan outputs, which cross the die to the south edge,
-# 5 ps at global route and 20.7 ps routed (runs/clock-trunk.rst).
+# Setup that a chain must leave each direction on global-route estimates,
+# unless it stood lower before
 set floor $::env(PARTITION_CLOCK_SETUP_FLOOR)
 set inserted 0
 foreach part $parts {

@@ -1,13 +1,7 @@
-# Partition clock trunk, built once the spine's tree stands. The tree
-# builder would hang the partitions' clock pins on a tree rooted at the
-# middle of the die, which sends the clock north and back south. The trunk
-# takes the clock from the select up the spine's logic lane instead, to
-# one branch buffer for each pair, both midway between the two pin rows, so
-# that every pin is three buffers and the same length of wire from the
-# select. With the south pair's branch at half its own row's height, its
-# registers came 80 ps before the spine's at global route, more than the
-# pin chains can delay (runs/clock-trunk.rst). Its nets stay on M5 to M7 at
-# double width and spacing, and its cells are kept from resizing.
+# Partition clock trunk, built after the spine's tree
+# The partitions' clock pins hang from a trunk up the spine's logic lane,
+# because the tree builder would root them at the middle of the die and send
+# the clock north and back south.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,9 +54,10 @@ if {[llength $xs] != 2 || [llength $ys] != 2} {
 lassign $xs west_edge east_edge
 lassign $ys south_row north_row
 
-# The lanes' trunk columns stand 3 um inside each pin edge. The branch
-# points stand in the lane nearer the select, 2 um either side of the
-# middle between the pin rows.
+# Trunk columns 3 um inside each pin edge. Both branch points stand in the
+# lane nearer the select, 2 um either side of the middle between the pin
+# rows, so that every pin is three buffers and the same wire length from
+# the select.
 set lane_gap [expr {3 * $dbu}]
 set west_x [expr {$west_edge + $lane_gap}]
 set east_x [expr {$east_edge - $lane_gap}]

@@ -32,8 +32,8 @@ while {$vss_centre < $vdd_centre + $strap_pitch / 2} { incr vss_centre $strap_pi
 # M8 takes every other partition strap pair: VDD over a VDD strap, VSS over
 # the VSS strap of the next pair, so the stacked vias land on their own net.
 # The offset places a strap's centre, so each M8 strap is centred on its
-# partition strap. At 1.6 um (and 1.2 um) wide the grid builder dropped every
-# VSS strap, whose centre lies 2.88 um from a VDD strap, and left the
+# partition strap. Wider M8 straps make the grid builder drop every VSS
+# strap, whose centre lies 2.88 um from a VDD strap, and leave the
 # partitions' and ring macros' VSS unconnected. Each M5 strap meets an M8
 # strap of its net in a stack of vias whose M6 pad is as tall as the M8
 # strap, and the deck allows M6 at most 0.64 um tall (M6.W.2), so M8 is
@@ -47,8 +47,9 @@ set vss_offset [expr {$vss_centre / double($dbu)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The spine's M5 straps have the partition's 5.4 um pitch. At 10.8 um the
-# rails between them dropped 3.2% of VDD at the spine's east edge.
+# The spine's M5 straps have the partition's 5.4 um pitch, because at twice
+# that the rails between them drop more than the limit at the spine's east
+# edge.
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -nets VDD -width $m8_width -pitch $m8_pitch -offset $vdd_offset
 add_pdn_stripe -grid top -layer M8 -nets VSS -width $m8_width -pitch $m8_pitch -offset $vss_offset
@@ -72,7 +73,7 @@ add_pdn_connect -grid ring -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 # Partitions: M7 straps across their M6 pins, under the M8 straps. M6 and M8
 # both run east-west, so a stack straight from one to the other is a long M7
-# pad, wider than the deck's 0.64 um (M7.W.2), and its V6 cuts stood closer
+# pad, wider than the deck's 0.64 um (M7.W.2), and its V6 cuts stand closer
 # than 45 nm (V6.S.1-2-3). The top routes no signal on M7 over a partition.
 define_pdn_grid -name partition -macro -cells mop_part -voltage_domains CORE -halo {0 0 0 0}
 add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7

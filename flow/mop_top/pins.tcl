@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set part_width [[$database findMaster mop_part] getWidth]
-# Pins keep 1 um from the partitions' edges. A pin at the edge was entered by
-# a via stack whose M6 end reached 3 nm into the partition.
+# Pins keep 1 um from the partitions' edges, because a pin at the edge is
+# entered by a via stack whose M6 end reaches into the partition.
 set spine_west [expr {([$die xMin] + $part_width) / double($dbu) + 1.0}]
 set spine_east [expr {([$die xMax] - $part_width) / double($dbu) - 1.0}]
 

@@ -36,9 +36,9 @@ uplevel #0 [list source $::env(MOP_TOP_SDC)]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Setup only. Placement estimates put the spine's leaves 60 to 80 ps early at
-# FF, and the partitions' clock pins get their delay chains only at global
-# route, so hold is left to that stage, the first with the whole tree.
+# Setup only. Placement estimates put the spine's leaves early at FF, and
+# the partitions' clock pins get their delay chains only at global route, so
+# hold is left to that stage, the first with the whole tree.
 repair_timing_helper -setup
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,6 @@
-# Global-route stage, before the flow's own global route: the routing
-# layers and capacities, then the tree edits that the placement estimates
-# misjudge, on a global route of their own, which comes within about 12 ps
-# of the routed tree (runs/top-partition-clock.rst).
+# Global-route stage, before the flow's own global route
+# The tree edits below run on a global route of their own, because the
+# placement estimates misjudge the routed tree.
 source [file join [file dirname [info script]] routing.tcl]
 source [file join [file dirname [info script]] ../common/macro_clock.tcl]
 set_propagated_clock [all_clocks]
@@ -23,8 +22,8 @@ source [file join [file dirname [info script]] gate_clock.tcl]
 unset ::env(GATE_CLOCK_SCOPE)
 source [file join [file dirname [info script]] lane_input_clock.tcl]
 source [file join [file dirname [info script]] partition_clock.tcl]
-# The global route puts the spine's tree some 90 ps later at SS than the
-# placement estimates that the APB tree was first aligned on
+# The APB tree is aligned again, since the global route puts the spine's
+# tree later than the placement estimates did
 source [file join [file dirname [info script]] apb_clock.tcl]
 global_route -end_incremental
 

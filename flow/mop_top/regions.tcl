@@ -1,7 +1,4 @@
-# Placement regions: the ring's write-data registers beside the slice that
-# they feed, and the output registers at the north end of their column's lane.
-# Without them the placer sets many east-side registers in the west lane, and
-# their rows cross the ring twice.
+# Placement regions: ring write data, ring outputs and lane inputs
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -11,8 +8,10 @@ set spine_west [expr {[$core xMin] + $part_width}]
 set spine_east [expr {[$core xMax] - $part_width}]
 
 # Ring slices by query: a strip of the lane along the slice's pin edge, and
-# its height. The strips leave the rest of each lane to other cells, which
-# the detailed placer keeps out of a region.
+# its height. The write-data registers are held beside the slice that they
+# feed, because the placer otherwise sets east-side registers in the west
+# lane and their rows cross the ring twice. The strips leave the rest of each
+# lane to other cells, which the detailed placer keeps out of a region.
 set strip [expr {6 * $dbu}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
@@ -71,14 +70,11 @@ foreach {column slice} {west 0 east 2} {
     {^u_ring_read\.ro_data\\?\[(\d+)\\?\]} $first [expr {$first + 255}]
 }
 
-# The input register at the south end of the spine, across both lanes and
-# the gap below the ring. It drives all four partitions, so the placer would
-# otherwise draw it to mid-height, and the lane-write bus would climb one lane
-# from the south pins to it and fan out from there. Each register's repeated
-# bus climbs the lane on its own side of the spine's centre line, so even bits
-# take the west half and odd bits the east half. In one region across the
-# spine the placer put two thirds of them west of the centre, and the west
-# lane's tracks overflowed at mid-height (runs/outline-1.4.rst).
+# Lane input registers across the south end of the spine, below the ring.
+# They drive all four partitions, and the placer would otherwise draw them to
+# mid-height. Even bits take the west half and odd bits the east, because
+# each register's repeated bus climbs the lane on its own side, and the west
+# lane overflows at mid-height when the placer is left to split them.
 set spine_middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set input_south [expr {[$core yMin] + 3 * $dbu}]
 set input_north [expr {[$core yMin] + 22 * $dbu}]

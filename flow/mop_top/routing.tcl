@@ -16,10 +16,10 @@ foreach inst [$block getInsts] {
 }
 
 # Nets that span more than 60 um in y keep off M2, the cells' pin layer
-# with the highest resistance. With M2 open to them the global route left
-# 3,328 edges over capacity in the lanes near mid-height, and 1,832 without
-# it. Their horizontal steps then take M4 in the lanes and M6 onto the ring
-# columns, whose M5 and M7 the plan gives to the north-south buses.
+# with the highest resistance, because with M2 open to them the lanes near
+# mid-height overflow. Their horizontal steps then take M4 in the lanes and
+# M6 onto the ring columns, whose M5 and M7 the plan gives to the
+# north-south buses.
 set span_limit [expr {60 * $dbu}]
 set north_south {}
 foreach net [$block getNets] {
@@ -39,9 +39,8 @@ if {[llength $north_south]} {
 }
 
 # Hold at global route. The tree step repairs hold with HOLD_SLACK_MARGIN in
-# hand; at global route the same margin also pads ends that already meet hold
-# by less than it (6,285 cells for 97 failing ends, against 4,938 without
-# it), so this step repairs only what fails.
+# hand. At global route the same margin would also pad ends that already
+# meet hold by less than it, so this step repairs only what fails.
 if {[info exists ::env(GRT_HOLD_SLACK_MARGIN)]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }

@@ -92,7 +92,7 @@ set chains 0
 # The input of the repeater that drives a scan_out port and nothing else.
 # The chain's last step is moved there: a repeater earlier on the old path
 # can also carry functional loads of the old last flop, and moving its input
-# handed those loads the new last flop's output.
+# would hand those loads the new last flop's output.
 proc port_driver_input {index} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
   set driver [lindex [lmap t [$net getITerms] { if {![$t isOutputSignal]} continue; set t }] 0]

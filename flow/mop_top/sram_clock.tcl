@@ -1,13 +1,7 @@
-# Ring macro clocks. Each macro's clock is to arrive SRAM_CLOCK_LEAD ps before
-# the mean clock of the registers that drive its inputs. Each macro gets a
-# clock buffer of its own in the lane beside its clock pin, fed from the tree
-# net that brings it nearest that time at both corners: the fast one, where
-# the macro's 50 ps hold binds, and the slow one, where a lead comes off the
-# write data's setup. Judged at the fast corner alone, three macros took the
-# net beside the select, 265 to 349 um away, whose wire-heavy path scales far
-# less than the registers' tree between corners, and their write data then
-# missed setup at SS by 155 ps (runs/clock-trunk.rst). The buffer is SLVT, as
-# the tree's cells are.
+# Ring macro clocks, each from a buffer of its own beside the macro's pin
+# The tap is judged at both corners, because a long wire to a distant tree
+# net scales far less between corners than the registers' tree, and a lead
+# that guards the macro's hold at FF can then eat the write data's setup at SS.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
