@@ -1,32 +1,23 @@
-# ECO rounds on the routed top. A round extracts parasitics from the DEF with
-# the platform's rules and times every mode at SS, TT and FF. Where a mode
-# misses, the repair runs at all three corners on the layout constraints,
-# which hold the functional and the test modes' budgets together, so that a
-# hold fix for one mode is held to the other's setup, and routes the changes.
-# The rounds end when every mode and corner meets the top's targets, or
-# after the last round if every one still meets its bar; the result then
-# takes the flow's final stage and GDS merge as the variant eco.
+# ECO rounds on the routed top
+# The repair runs on the layout constraints, which hold the functional and
+# test modes' budgets together, so that a hold fix for one mode is held to
+# the other's setup.
 
 TOP_ECO = $(TOP_BUILD)/eco
 TOP_ECO_RESULTS = $(TOP_ORFS)/results/asap7/mop_top/eco
 TOP_ECO_MODES ?= func bist shift capture
 TOP_ECO_ROUNDS ?= 3
-# The repair's own extraction read the partitions' BIST signature inputs 4.5
-# ps better at FF than the rounds' check did, and at a margin of 2 ps three
-# rounds left them 1.7 ps short (runs/clock-trunk.rst)
+# The repair keeps more hold in hand than the rounds ask for, because its own
+# extraction reads hold better than the rounds' check does
 TOP_ECO_HOLD_MARGIN ?= 6
-# The rounds go on until setup reaches the top's target of 33.6 ps and hold
-# 5 ps: with a bar of 10 ps one round stopped at +22.4 ps on the north
-# partitions' scan outputs (runs/clock-trunk.rst)
+# The rounds go on until every mode meets the top's targets (setup 33.6 ps,
+# hold 5 ps)
 TOP_ECO_SETUP_MARGIN ?= 34
 TOP_ECO_HOLD_AIM ?= 5
 # A round that still misses these after the last round fails the stage
 TOP_ECO_SETUP_BAR ?= 10
-# The repair aims higher than the rounds' bar: it judges the layout
-# constraints, whose reference register differs from each mode's, and a
-# round that aimed at 10 ps left func at 4.4 ps under the mode's own
-# constraints three rounds running (runs/outline-1.4.rst), and one that aimed
-# at 30 ps left it at 22.4 ps (runs/clock-trunk.rst)
+# The repair aims well above the target, because it judges the layout
+# constraints, whose reference register differs from each mode's
 TOP_ECO_REPAIR_SETUP_MARGIN ?= 50
 # laypnr's hold repair keeps hold in hand at ends that meet narrowly; in the
 # routed rounds it pads only the ends that miss
