@@ -364,3 +364,97 @@ and the plan, while its first layout runs were under way.
        TT and FF from ``make clock-latency``, and the port registers' mean,
        from which the port budgets count.
      - ``make clock-latency`` and ``doc/integration.rst`` of the release.
+
+Spare cells and ECO 1
+---------------------
+
+R6-1 to R6-9 come from a reading of the plan's Spare cells and ECO sections
+(release 1.6, as first written) with only the requirements and the plan,
+before the spares' first layout run. The plan was then fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - ECO 1 took two ``AO21x1`` from one cluster, which holds one.
+     - Medium
+     - Bit 1 takes the cluster's ``OA21x2`` with B on its tie-high net, an
+       OR of the ``ID`` decode and the bit's sum.
+     - The ECO script's checks of each cell it takes, and the equivalence
+       proof of the edited netlist.
+   * - R6-2
+     - Synthesis folds constants, so the net that the plan called the
+       ``ID`` term may be an address bit or a partial decode. Tying it low
+       would then change bit 0 at other addresses, and a partial
+       ``STATUS`` decode would set bit 6 at an alias or a misaligned
+       address during BIST.
+     - High
+     - The plan names the decodes as full word-address compares and puts
+       the write, alignment and range checks in the load term. The edited
+       netlist is proved equal to the patched RTL before routing, and the
+       script stops if it is not.
+     - The equivalence proof before routing, sign-off's equiv and rtl on
+       the routed ECO, and the patched testbench's reads.
+   * - R6-3
+     - The net cost left out the wire's own RC (a 60 um net costs 79 ps,
+       not 65) and counted one net where a spare in a path adds two, and
+       the plan gave no base slack at the endpoints.
+     - Medium
+     - The plan budgets a fix as the spare plus two nets, and gives the
+       endpoints' setup and hold slack from the 1.5 sign-off run.
+     - Setup at SS and hold at FF of ECO 1's sign-off, endpoint by
+       endpoint in the run record.
+   * - R6-4
+     - The new busy-to-bit-6 path is short, and an ECO may not add a hold
+       cell.
+     - Medium
+     - The busy register and the response register hang on leaves of the
+       same tree, with no clock gate, and the new path has one gate more
+       than the ``BIST_STATUS[0]`` path that meets hold. The plan gives the
+       base hold slack and states the +5 ps bar.
+     - Hold at FF of ECO 1's sign-off and of flat timing.
+   * - R6-5
+     - Rerouting a whole changed net on M1 to M4 would remove any wiring
+       that it had above M4, and M3 is crowded at the spine's mid-height.
+     - High
+     - The script stops on a changed net with base wiring above M4, and the
+       plan keeps fixes' nets short in the lanes.
+     - The project's layer comparison of base and ECO DEFs and sign-off's
+       frozen check.
+   * - R6-6
+     - The frozen table named V4 to V8 and left V9 out.
+     - Low
+     - V4 to V9 are frozen.
+     - Sign-off's frozen check on ECO 1.
+   * - R6-7
+     - Spare flip-flops on the tree cost clock power that the plan counted
+       as leakage, serve only ``clk``, and a used one has no reset and no
+       scan.
+     - Medium
+     - The spare flip-flop stays off the tree with its clock tied. A fix
+       moves it to a leaf of the domain that it needs and lists it under
+       the frozen exceptions. Resets are synchronous, so a reset is a gate
+       in front of D. A used spare flip-flop is a listed test gap.
+     - ``make spares-top`` and ``make spares-part`` (every spare input
+       tied); not exercised by ECO 1, which uses no flip-flop.
+   * - R6-8
+     - ECO 1 changes capture responses, and bit 0's tied input becomes
+       untestable, where the plan claimed only a gain.
+     - Low
+     - The plan says so, and that test patterns must come from the ECO's
+       netlist.
+     - None in the project, which has no pattern generator; the scan
+       flush runs on the ECO's netlist.
+   * - R6-9
+     - A 40 um grid leaves rows farther than 30 um from any cluster, such
+       as the strips beside the partition's macro block.
+     - Low
+     - The spare check gives the largest distance from any logic cell to
+       its nearest cluster.
+     - ``make spares-part`` and ``make spares-top``.

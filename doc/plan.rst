@@ -498,6 +498,208 @@ would have held 288 core flip-flops each, with no chain left for the APB
 domain. Clock gates are ``ICGx1`` behind a
 wrapper with the test enable tied to ``scan_en``.
 
+Spare cells
+-----------
+
+A block that has left for chip integration must still take a late fix
+without new base layers. Both levels therefore carry spare cells from
+release 1.6 on, placed by a layout stage of their own
+(``flow/common/spares.tcl``) right after global placement, so that the
+detailed placement legalizes them with everything else.
+
+Spares come in clusters. Each cluster holds the gates that a small fix of
+control logic takes, one flip-flop and both tie cells, all RVT:
+
+==================  =====  ==================================================
+Cell                Count  Use in a fix
+==================  =====  ==================================================
+``NAND2x1``         2      any two-input function, with the inverters
+``NOR2x1``          2      any two-input function, with the inverters
+``INVx2``           2      polarity, or a small repeater
+``AO21x1``          1      adds a term to a sum of products
+``OA21x2``          1      gates a term into a product of sums
+``AOI22x1``         1      a two-way select
+``NAND3x1``         1      a three-input decode
+``BUFx4f``          1      drives an ECO net longer than 60 um
+``DFFHQNx1``        1      a state bit
+``TIELOx1``         1      holds every spare input low; a constant 0
+``TIEHIx1``         1      a constant 1
+==================  =====  ==================================================
+
+That is 14 cells and 1.458 um2 a cluster. Every spare input, the
+flip-flop's clock included, is tied to the cluster's ``TIELOx1``, so no
+spare switches and each draws only its leakage. The outputs drive nothing.
+Gates and ties are marked dont_touch, so that neither the repairs nor the
+tree builder resizes, buffers or removes them.
+
+Spare flip-flop. The spare flip-flop stays off the clock tree, so it costs
+no clock power and the tree is built as before. A fix that uses it moves its
+clock pin from the tie to the nearest leaf net of the domain that the fix
+needs (``clk`` or ``pclk``), which adds one sink of about 0.6 fF to a leaf
+that drives up to 30. That is a change to the clock tree, so such an ECO
+lists the flip-flop under the ``[frozen]`` table's exceptions with that
+reason, and judges the leaf's skew in its timing run. Resets in this design
+are synchronous, so a reset is a gate in front of D, taken from the same
+cluster. The spare flip-flop is a plain ``DFFHQNx1``. It is not swapped for
+a scan flip-flop and is on no chain, and the scan checks name it as a
+spare. A fix that uses it leaves that bit off the chains, which its record
+must list as a test gap.
+
+Longest ECO net. A spare is slower than the cell that synthesis would have
+chosen only because of its wires. At SS an ``AO21x1`` rises 6.4 ps later
+for each fF of load, and M2 to M4 carry about 0.17 fF and 20 to 46 ohm per
+um (the platform's layer figures). A net of L um then costs about
+1.09 L ps for its load and 0.004 L^2 ps for its own RC, 36 ps at 30 um and
+79 ps at 60 um. A spare put into a path adds its own delay and two such
+nets, one to reach it and one to come back. The longest net that an x1
+spare may drive is 60 um; longer nets go through the cluster's
+``BUFx4f``. A fix may take a cluster only where the base's setup slack at
+the endpoint, less the spare and its two nets, still leaves the top's
+target of +34 ps at SS, and the hold slack at FF stays above +5 ps.
+
+Pitch and placement. Clusters stand on a grid of 40 um over each level's
+logic rows, so that no cell is more than 40 um (20 um each way) from the
+nearest one, and a grid point over a macro, a blockage or an exclusive
+region is skipped. Rows that the grid leaves farther away (the strips
+beside a partition's macro block) are shown by the spare check, which gives
+the largest distance from any logic cell to its nearest cluster. A further cluster stands at the centroid of each block of
+control logic where a fix is most likely, since control is where a
+specification change lands and the datapath is wide and regular:
+
+=========  ===========================================================
+Level      Control clusters
+=========  ===========================================================
+Spine      APB registers (two: the block, and its response register),
+           the APB side, the BIST sequencer, the credit counter and
+           the reorder allocator
+Partition  the row assembler's control, the drain and the input stage
+=========  ===========================================================
+
+The counts follow from the rows that the grid covers. The partition's rows
+beside its macro block are about 89 by 180 um, which take a grid of 3 by 5
+points less those over blockages, about 15 clusters with the control ones.
+The spine's rows are its two 21.2 um lanes, one grid column each, 9 points
+high, which with the control clusters gives about 24. That is about 210
+cells in a partition (0.8% of its 27,813) and 340 in the spine (2.6% of its
+13,280), the spine's share being larger because its logic is mostly
+control. ``make spares-part`` and
+``make spares-top`` count the placed clusters by level and kind, and say
+where each lies and how far the legalizer moved its cells.
+
+Area and windows. A partition's clusters take about 22 um2 (0.09 points of
+its outline), and the spine's about 35 um2 (0.12 points of its region). The
+utilization windows (51 to 53% and 49 to 51%) and the outline stay as they
+are. Every figure of a release is given with and without the spares: cells,
+``cell_area_um2``, ``power_mw`` with the spares' leakage, and utilization.
+
+ECO
+---
+
+A change asked for after the base layers are frozen is made as an ECO on the
+routed database of the released base. The committed RTL, testbench and
+scripts stay as they are, so that make still rebuilds the base. An ECO has
+three parts:
+
+- a patch in ``eco/NAME/`` with its RTL, testbench and model changes, which
+  make applies to a copy of the sources;
+- a script that reconnects spares on the routed base and reroutes only the
+  nets that it changes;
+- a sign-off configuration of its own (``signoff/mop_top_NAME.toml``) with
+  the same limits file, a ``[frozen]`` table and its own targets.
+
+Layers. A metal-only ECO may change M1 to M4 and the vias V1 to V3, and
+nothing above. An ECO may reroute only nets whose base wiring lies on these
+layers, and its script stops on any other, since rerouting such a net would
+remove wires from a frozen layer. M1 holds the cells' pins, and M2 (east-west), M3
+(north-south) and M4 (east-west) give a full local grid, enough for nets of
+tens of um inside one logic lane. M5 to M7 carry the spine's north-south
+buses and east-west crossings at close to their capacity, so a change there
+would move long nets whose timing was closed, and M8 and M9 carry the power
+grid. The ring macros block M1 to M4, so an ECO net cannot cross a ring
+column. A fix whose cone spans both lanes needs M5 opened, which is a
+decision for that ECO's plan. M3 is crowded in the lanes at the spine's
+mid-height, so the nets of a fix there should stay short. The ``[frozen]``
+table holds V4 to V9, M5 to M9 and the pad layer, and also the base layers (every cell in its place,
+fill included), the pins and their order, the ports, the outline and the
+clock tree.
+
+Routing. The router moves wires near the nets that it routes, whatever
+their status. The ECO script therefore routes the changed nets in a scratch
+database where every other net's wiring is a fixed obstacle, with the
+router's layers limited to M1 to M4, and copies the new wires into the
+patched database. The other nets keep their wiring on every layer.
+
+Targets of an ECO. Every check of the base's configuration passes, with the
+same pending rows. No cell is added, removed, resized or moved. The
+rerouted nets are exactly those that the script changed, each named in the
+run record. The edited netlist is proved equal to the patched RTL before it
+is routed, and the script stops if the proof fails. The routed netlist
+equals the patched RTL and differs from the base RTL at the changed points
+only.
+
+ECO 1
+~~~~~
+
+ECO 1 makes two changes to the APB register map (Interface specification,
+APB interface and registers). ``ID`` reads ``0x4D4F5002``, so that the
+revised metal can be told from the base. ``STATUS[6]`` reads 1 while BIST
+runs, as ``BIST_STATUS[0]`` does, in the same cycle, so that a driver that
+polls ``STATUS`` alone can tell a BIST run from a stall on ``lw_ready``.
+
+The read value is registered in the core domain (``u_regs.response_data``),
+and synthesis builds each bit as a sum of one product for each address.
+The change touches three bits:
+
+=====  ===================  ===================================================
+Bit    Base                 ECO 1
+=====  ===================  ===================================================
+0      ``ID`` term = 1      the ``ID`` decode's input to the bit's sum is moved
+                            to the cluster's tie-low net
+1      no ``ID`` term       an ``OA21x2`` with B on the cluster's tie-high net
+                            ORs the ``ID`` decode into the bit's sum
+6      no ``STATUS`` term   an ``AO21x1`` adds the ``STATUS`` decode and BIST
+                            busy to the bit's sum
+=====  ===================  ===================================================
+
+In the base netlist each bit's sum is the read value before masking, and it
+enters the response register's load term, which holds the write, alignment
+and range checks and the load enable. The decodes that ECO 1 takes compare
+the whole word address (``addr[11:2]``) with 0 and with 1, so a write, a
+misaligned address and an unmapped word still read 0, and a read of
+``STATUS`` gets busy in the cycle in which ``BIST_STATUS`` would. The
+busy net is the one that already feeds ``BIST_STATUS[0]``. Both new cells
+come from the spine's response-register cluster, which holds one of each.
+
+The cone lies in the spine's west lane, within about 15 um of
+``u_regs.response_data`` and of the BIST sequencer's busy register (the
+routed 1.5 layout). On the release 1.5 sign-off run the three endpoints
+had this slack:
+
+===============================  =============  =============
+Endpoint                         Setup at SS    Hold at FF
+===============================  =============  =============
+``u_regs.response_data[0]``      +214.9 ps      +52.2 ps
+``u_regs.response_data[1]``      +169.7 ps      +38.5 ps
+``u_regs.response_data[6]``      +170.7 ps      +46.8 ps
+===============================  =============  =============
+
+A spare and two nets of 15 um cost about 55 ps at SS, which leaves bits 1
+and 6 more than 100 ps above the target. The new hold path of bit 6 starts
+at the busy register, whose clock comes from the same leaves of the spine's
+tree, and passes the spare and the bit's existing sum, one gate more than
+the ``BIST_STATUS[0]`` path that meets hold today. ECO 1's sign-off judges
+both at every corner. The script names every instance and pin that it
+touches and checks each one's cell and net before it changes anything, so
+that it stops on a base that is not the one it was written for.
+
+Scan. The changed gates lie between scan flip-flops that keep their
+chains, so every chain still shifts. The spare cells that ECO 1 takes were
+untestable while tied, and become testable through the response register's
+capture, while the tied input of bit 0's gate becomes untestable. The
+capture responses of bits 0, 1 and 6 change, so test patterns must be made
+from ECO 1's netlist. The project has no pattern generator of its own and
+flushes the chains only.
+
 RTL freeze
 ----------
 
