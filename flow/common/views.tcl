@@ -51,6 +51,15 @@ if {$::env(VIEW_KIND) eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   write_sdc -no_timestamp $out
+
+  # The driving cell names no library, so that a session of any corner reads it
+  set file [open $out]
+  set text [read $file]
+  close $file
+  regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
+  set file [open $out w]
+  puts -nonewline $file $text
+  close $file
   exit
 }
 
