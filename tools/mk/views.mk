@@ -86,6 +86,7 @@ handoff-level:
 	    $(foreach corner,$(HANDOFF_CORNERS),VIEW_SPEF_$(corner)=$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$(corner).spef) \
 	    VIEW_OUT=$(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc $(HANDOFF_VIEW) > $$log 2>&1 \
 	    || { tail -20 $$log; exit 1; }; \
+	  ! grep -q -- '-library' $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$mode.sdc || { echo "handoff: $$mode.sdc names a library"; exit 1; }; \
 	done
 
 # Both levels' views against their netlists
@@ -111,7 +112,7 @@ handoff-manifest:
 	  echo "GDS: $(HANDOFF_GDS_mop_part) and $(HANDOFF_GDS_mop_top)"; \
 	  echo "netlists and parasitics: the sign-off runs, $(HANDOFF_SIGNOFF)/LEVEL/layout/final.v and parasitics/CORNER.spef"; \
 	  echo "Liberty: one corner a session, from the flow's last SDC without set_driving_cell"; \
-	  echo "SDC: constraints/LEVEL/MODE.sdc as the timer holds it on the routed layout, sourcing nothing"; \
+	  echo "SDC: constraints/LEVEL/MODE.sdc as the timer holds it on the routed layout, sourcing nothing, its driving cell naming no library"; \
 	  echo; echo "bytes sha256 file"; } > $(HANDOFF_DIR)/MANIFEST.tmp; \
 	cd $(HANDOFF_DIR); \
 	for file in $$(find mop_part mop_top -type f | sort); do \
