@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top flat-top clock-latency handoff sender-hold well-taps"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-top flat-top clock-latency handoff sender-hold well-taps"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -177,6 +177,31 @@ HOLD_TOP_DEF ?= $(BUILD)/top/final/mop_top.def
 .PHONY: hold-classes-top
 hold-classes-top:
 	python3 scripts/hold_classes.py --level top $(HOLD_TOP_DEF) $(addprefix --lef ,$(TOP_LEFS))
+
+# The metal-only ECO against its start (scripts/frozen_layers.py): every net
+# whose pins stayed keeps all its wiring, the reconnected nets change only on
+# M1 to M4 and the cuts between, and no cell or port moves. The probe moves
+# one M5 wire of a net that the ECO did not touch, then one cell by a site,
+# and passes only when the comparison fails on each.
+ECO1_OPEN_LAYERS := M1,V1,M2,V2,M3,V3,M4
+ECO1_FROZEN = $(TOP_PIN) $(PYTHON_EXE) scripts/frozen_layers.py $(TOP_ECO1_BASE) $(1) --lef $(firstword $(TOP_LEFS)) \
+  --open $(ECO1_OPEN_LAYERS) --nets $(TOP_ECO1)/nets.txt
+.PHONY: eco1-frozen eco1-frozen-probe
+eco1-frozen:
+	$(call ECO1_FROZEN,$(TOP_ECO1_RESULTS)/6_final.def) | tee $(TOP_ECO1)/frozen_layers.txt; exit $${PIPESTATUS[0]}
+
+eco1-frozen-probe:
+	@mkdir -p $(TOP_ECO1)/probe
+	@awk '/^NETS /{nets=1} nets && !done && $$1=="NEW" && $$2=="M5" && $$3=="(" && $$8=="*" {$$4+=36; done=1; print "      " $$0; next} {print}' \
+	  $(TOP_ECO1_RESULTS)/6_final.def > $(TOP_ECO1)/probe/wire.def
+	@awk '!done && /^    - u_regs\..* \+ PLACED \( /{sub(/PLACED \( [0-9]+/, "PLACED ( " $$(NF-4)+54); done=1} {print}' \
+	  $(TOP_ECO1_RESULTS)/6_final.def > $(TOP_ECO1)/probe/cell.def
+	@fail=0; for probe in wire cell; do \
+	  $(call ECO1_FROZEN,$(TOP_ECO1)/probe/$$probe.def) > $(TOP_ECO1)/probe/$$probe.txt 2>&1; status=$$?; \
+	  grep "^FAIL\|^FROZEN" $(TOP_ECO1)/probe/$$probe.txt | head -3; \
+	  if [ $$status -ne 0 ] && grep -q "^FROZEN LAYERS FAIL (" $(TOP_ECO1)/probe/$$probe.txt; then echo "eco1-frozen-probe: $$probe fails as it should"; \
+	  else echo "eco1-frozen-probe: $$probe did not fail"; fail=1; fi; \
+	done; test $$fail -eq 0
 
 # Checksums that identify the layout of both levels: the DEFs' sha256 and the
 # GDS streams' sha256 with their dates set to zero (scripts/gds_digest.py),

@@ -56,3 +56,4 @@ part-tree-B,mop_part,6_final,79.7,0,13.1,,0,,,clock-trunk.rst
 release-1.5-first-top,mop_top,eco,-155.3,,-1.8,,,,,clock-trunk.rst
 release-1.5-part,mop_part,6_final,94.4,0,5.5,,0,12247,32646,release-1.5.rst
 release-1.5-top,mop_top,6_final,76.0,0,8.9,713,0,14417,24013,release-1.5.rst
+eco1-stand-in,mop_top,eco1,,,,,0,,,eco1-route.rst
