@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-top flat-top clock-latency handoff sender-hold well-taps"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-source bench-eco1 synth-top-eco1 eqcheck-top-eco1 eco1-top flat-top clock-latency handoff sender-hold well-taps"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.

@@ -278,14 +278,20 @@ effects.
 ===========  ===============  ====  ==========  ===============================
 Address      Name             Type  Reset       Fields
 ===========  ===============  ====  ==========  ===============================
-``0x000``    ``ID``           RO    0x4D4F5001  Design identifier
+``0x000``    ``ID``           RO    0x4D4F5002  Design identifier;
+                                                0x4D4F5001 in the base
+                                                revision
 ``0x004``    ``STATUS``       RO    see fields  [3:0] slot ``s`` holds a
                                                 workgroup (from its first beat
                                                 until it is released); [4] ring
                                                 empty (reset 1); [5] credit
                                                 counter counts
-                                                (``ro_credit_ready``); [25:16]
-                                                rows reserved in the ring
+                                                (``ro_credit_ready``); [6] BIST
+                                                runs, the same bit as
+                                                ``BIST_STATUS[0]`` in the same
+                                                cycle (0 in the base
+                                                revision); [25:16] rows
+                                                reserved in the ring
 ``0x008``    ``ERROR``        W1C   0           [3:0] vertex or primitive lanes
                                                 dropped over capacity, slot
                                                 ``s``; [7:4] word-15 beat, slot
@@ -312,6 +318,11 @@ Address      Name             Type  Reset       Fields
 ``0x02C``    ``BIST_SIG3``    RO    0           Signature of ``u_part3``
 ``0x030``    ``BIST_SIG4``    RO    0           Signature of the ring engine
 ===========  ===============  ====  ==========  ===============================
+
+The released top is revision ECO 1, made in metal on the base revision's
+layers. The base revision reads ``ID`` as 0x4D4F5001 and ``STATUS[6]`` as 0.
+``STATUS[6]`` lets a driver that polls ``STATUS`` alone tell a BIST run from
+a stall on ``lw_ready``. Nothing else differs between the two.
 
 A write of 1 to ``BIST_CTRL[0]`` starts this sequence:
 
