@@ -384,8 +384,9 @@ before the spares' first layout run. The plan was then fixed as below.
    * - R6-1
      - ECO 1 took two ``AO21x1`` from one cluster, which holds one.
      - Medium
-     - Bit 1 takes the cluster's ``OA21x2`` with B on its tie-high net, an
-       OR of the ``ID`` decode and the bit's sum.
+     - Bit 1 takes a ``NAND2x1`` and an ``INVx2`` (its inverted sum ANDed
+       with the inverted ``ID`` read select), and bit 6 an ``INVx2`` and the
+       ``AO21x1``, which one cluster holds.
      - The ECO script's checks of each cell it takes, and the equivalence
        proof of the edited netlist.
    * - R6-2

@@ -576,17 +576,18 @@ Partition  the row assembler's control, the drain and the input stage
 =========  ===========================================================
 
 The counts follow from the rows that the grid covers. The partition's rows
-beside its macro block are about 89 by 180 um, which take a grid of 3 by 5
-points less those over blockages, about 15 clusters with the control ones.
-The spine's rows are its two 21.2 um lanes, one grid column each, 9 points
-high, which with the control clusters gives about 24. That is about 210
-cells in a partition (0.8% of its 27,813) and 340 in the spine (2.6% of its
-13,280), the spine's share being larger because its logic is mostly
-control. ``make spares-part`` and
-``make spares-top`` count the placed clusters by level and kind, and say
-where each lies and how far the legalizer moved its cells.
+beside its macro block are about 89 by 180 um, where the grid keeps 8 points
+clear of the macros and blockages, and with its three control clusters that
+makes 11 clusters. The spine's rows are its two 21.2 um lanes, one grid
+column each, 9 points high, which with the six control clusters gives 24.
+A point inside an exclusive region moves to the nearest row outside it. That
+is 154 cells in a partition (0.55% of its 27,813) and 336 in the spine (2.5%
+of its 13,280), the spine's share being larger because its logic is mostly
+control. ``make spares-part`` and ``make spares-top`` count the placed
+clusters by level and kind, and say where each lies and how far the
+legalizer moved its cells.
 
-Area and windows. A partition's clusters take about 22 um2 (0.09 points of
+Area and windows. A partition's clusters take about 16 um2 (0.07 points of
 its outline), and the spine's about 35 um2 (0.12 points of its region). The
 utilization windows (51 to 53% and 49 to 51%) and the outline stay as they
 are. Every figure of a release is given with and without the spares: cells,
@@ -653,22 +654,25 @@ The change touches three bits:
 =====  ===================  ===================================================
 Bit    Base                 ECO 1
 =====  ===================  ===================================================
-0      ``ID`` term = 1      the ``ID`` decode's input to the bit's sum is moved
-                            to the cluster's tie-low net
-1      no ``ID`` term       an ``OA21x2`` with B on the cluster's tie-high net
-                            ORs the ``ID`` decode into the bit's sum
-6      no ``STATUS`` term   an ``AO21x1`` adds the ``STATUS`` decode and BIST
-                            busy to the bit's sum
+0      ``ID`` term = 1      the ``ID`` word compare's input to the bit's sum
+                            is moved to the cluster's tie-low net
+1      no ``ID`` term       a ``NAND2x1`` and an ``INVx2`` AND the bit's
+                            inverted sum with the inverted ``ID`` read select
+6      no ``STATUS`` term   an ``INVx2`` and an ``AO21x1`` OR the ``STATUS``
+                            read select and BIST busy into the bit's sum
 =====  ===================  ===================================================
 
-In the base netlist each bit's sum is the read value before masking, and it
-enters the response register's load term, which holds the write, alignment
-and range checks and the load enable. The decodes that ECO 1 takes compare
-the whole word address (``addr[11:2]``) with 0 and with 1, so a write, a
-misaligned address and an unmapped word still read 0, and a read of
-``STATUS`` gets busy in the cycle in which ``BIST_STATUS`` would. The
-busy net is the one that already feeds ``BIST_STATUS[0]``. Both new cells
-come from the spine's response-register cluster, which holds one of each.
+Synthesis masks the bits differently. Bit 0's sum enters a load term that
+holds the write and alignment checks, so its ``ID`` term is the bare word
+compare (``addr[11:2]`` equal to 0), and tying that input low removes the
+term at every address. Bits 1 and 6 take the base's read selects of ``ID``
+and ``STATUS``, which already hold the whole word compare, the write check
+and the alignment and range checks, so a write, a misaligned address and
+an unmapped word still read 0. The busy net is the inverter output that
+already feeds ``BIST_STATUS[0]``, so a read of ``STATUS`` gets busy in the
+cycle in which ``BIST_STATUS`` would. The four cells (a ``NAND2x1``, two
+``INVx2`` and an ``AO21x1``) come from the nearest cluster that holds them
+all free, which is the spine's response-register cluster.
 
 The cone lies in the spine's west lane, within about 15 um of
 ``u_regs.response_data`` and of the BIST sequencer's busy register (the
@@ -683,11 +687,11 @@ Endpoint                         Setup at SS    Hold at FF
 ``u_regs.response_data[6]``      +170.7 ps      +46.8 ps
 ===============================  =============  =============
 
-A spare and two nets of 15 um cost about 55 ps at SS, which leaves bits 1
-and 6 more than 100 ps above the target. The new hold path of bit 6 starts
+Two spares and their nets of 15 um cost about 80 ps at SS, which leaves bits 1
+and 6 more than 50 ps above the target. The new hold path of bit 6 starts
 at the busy register, whose clock comes from the same leaves of the spine's
-tree, and passes the spare and the bit's existing sum, one gate more than
-the ``BIST_STATUS[0]`` path that meets hold today. ECO 1's sign-off judges
+tree, and passes the busy inverter, the ``AO21x1`` and the bit's load
+term, as short as the ``BIST_STATUS[0]`` path that meets hold today. ECO 1's sign-off judges
 both at every corner. The script names every instance and pin that it
 touches and checks each one's cell and net before it changes anything, so
 that it stops on a base that is not the one it was written for.

@@ -57,3 +57,7 @@ release-1.5-first-top,mop_top,eco,-155.3,,-1.8,,,,,clock-trunk.rst
 release-1.5-part,mop_part,6_final,94.4,0,5.5,,0,12247,32646,release-1.5.rst
 release-1.5-top,mop_top,6_final,76.0,0,8.9,713,0,14417,24013,release-1.5.rst
 eco1-stand-in,mop_top,eco1,,,,,0,,,eco1-route.rst
+spares-part,mop_part,6_final,109.6,0,4.5,,,12313,33391,spares.rst
+spares-top-T1,mop_top,6_final,60.0,0,5.6,923,,14357,23334,spares.rst
+spares-top-T2,mop_top,6_final,53.3,0,6.4,849,,14436,24193,spares.rst
+spares-top-D,mop_top,6_final,55.6,,1.6,437,,14323,23295,spares.rst

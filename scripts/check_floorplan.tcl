@@ -197,14 +197,22 @@ set above [lsort -unique $above]
 if {[llength $above]} { set ok 0 }
 verdict layers $ok "settings [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], [llength $above] supply nets with shapes above $top_layer"
 
-# Scan: every flop a scan flop on exactly one chain of at most 300, each from
-# scan_in[i] to scan_out[i]. Chains are traced through buffers and inverters.
+# Scan: every flop but the spares a scan flop on exactly one chain of at most
+# 300, each from scan_in[i] to scan_out[i]. Chains are traced through buffers
+# and inverters. The spare flops stay plain and off the chains.
 set scan {}
 set plain {}
+set spare_flops {}
 foreach inst $cells {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master findMTerm D] eq "NULL"} continue
-  if {[$master findMTerm SI] ne "NULL"} { lappend scan $inst } else { lappend plain $inst }
+  if {[$master findMTerm SI] ne "NULL"} {
+    lappend scan $inst
+  } elseif {[regexp {^spare_\d+_dff_\d+$} [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
+    lappend plain $inst
+  }
 }
 proc shift_step {net} {
   set flops {}
@@ -282,7 +290,7 @@ if {$longest > $chain_limit} { lappend faults "a chain of $longest flops" }
 set off_chain [expr {[llength $scan] - [dict size $on_chain]}]
 if {$off_chain} { lappend faults "$off_chain scan flops on no chain" }
 verdict scan [expr {![llength $plain] && [llength $scan] && ![llength $faults]}] \
-  "[llength $scan] scan flops, [llength $plain] plain flops, [dict size $on_chain] on $chain_count chains of $shortest to $longest ($inverting inverting)[expr {[llength $faults] ? ", [llength $faults] faults, such as [lindex $faults 0]" : ""}]"
+  "[llength $scan] scan flops, [llength $plain] other plain flops[expr {[llength $plain] ? " such as [[lindex $plain 0] getName]" : ""}], [dict size $on_chain] on $chain_count chains of $shortest to $longest ($inverting inverting), [llength $spare_flops] spare flip-flops off the chains (spare_*_dff_*)[expr {[llength $faults] ? ", [llength $faults] faults, such as [lindex $faults 0]" : ""}]"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

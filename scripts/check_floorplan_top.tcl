@@ -297,10 +297,11 @@ set share [expr {$counted ? 100.0 * $slvt / $counted : 100.0}]
 verdict slvt [expr {$counted > 0 && $share <= $slvt_limit}] \
   [format "%.1f%% of %d cells (%d SLVT, limit %.0f%%)" $share $counted $slvt $slvt_limit]
 
-# Scan: every spine flop on one chain from scan_in[i] to scan_out[i], at
-# most 300 a chain, no chain ending on a synchronizer's first stage, and no
-# chain holding flops of both clock domains. The APB domain's flops are those
-# of u_apb and its reset synchronizer, the only logic on the APB clock root.
+# Scan: every spine flop but the spares on one chain from scan_in[i] to
+# scan_out[i], at most 300 a chain, no chain ending on a synchronizer's first
+# stage, and no chain holding flops of both clock domains. The APB domain's
+# flops are those of u_apb and its reset synchronizer, the only logic on the
+# APB clock root. The spare flops stay plain and off the chains.
 proc apb_domain {inst} { string match {u_apb[._]*} [string map {\\ ""} [$inst getName]] }
 proc repeater {inst} {
   set master [$inst getMaster]
@@ -335,8 +336,19 @@ proc shift_next {net} {
   return {}
 }
 set scan_flops 0
+set spare_flops 0
+set plain {}
 foreach inst $cells {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
+  set master [$inst getMaster]
+  if {[$master findMTerm SI] ne "NULL"} {
+    incr scan_flops
+  } elseif {![$master isSequential] || [$master findMTerm D] eq "NULL"} {
+    continue
+  } elseif {[regexp {^spare_\d+_dff_\d+$} [$inst getName]]} {
+    incr spare_flops
+  } else {
+    lappend plain [$inst getName]
+  }
 }
 set chained [dict create]
 set lengths {}
@@ -377,8 +389,12 @@ foreach term [$block getBTerms] {
   lappend lengths $count
 }
 if {![llength $lengths] || [dict size $chained] != $scan_flops} { set ok 0 }
+if {[llength $plain]} {
+  set ok 0
+  append text "[llength $plain] plain flops off the chains, such as [lindex $plain 0]; "
+}
 verdict chains $ok [string trimright "[llength $lengths] spine chains of [join [lsort -integer -unique $lengths] {, }] flops,\
-  [dict size $chained] of $scan_flops scan flops chained; $text" "; "]
+  [dict size $chained] of $scan_flops scan flops chained, $spare_flops spare flip-flops off the chains (spare_*_dff_*); $text" "; "]
 
 if {$failures} {
   puts "check_floorplan_top: $failures checks failed"

@@ -41,6 +41,11 @@ export PDN_TCL = flow/mop_part/pdn.tcl
 export PLACE_DENSITY          = 0.55
 export POST_GLOBAL_PLACE_TCL  = flow/mop_part/placed.tcl
 
+# Spare clusters on the grid and at the centroids of the row assembler, the
+# drain and the input stage (flow/common/spares.tcl)
+include flow/common/spares.mk
+export SPARE_CENTROIDS        = assembler:u_assembler.* drain:u_drain.* input:u_input.*
+
 # Clock tree. The staging macros' clock pins are held off it and rejoined
 # early (clock.tcl, clocked.tcl). Timing is repaired only after the port
 # budgets follow the tree, so the stock repair inside the tree step is

@@ -1,4 +1,5 @@
-# After global placement: scan chains, then every endpoint timed and both supplies whole
+# After global placement: scan chains, then every endpoint timed and both
+# supplies whole, then the spare cells
 
 source flow/common/scan_stitch.tcl
 
@@ -11,3 +12,5 @@ if {[string trim $setup_report] ne ""} {
 foreach supply {VDD VSS} {
   check_power_grid -net $supply -floorplanning
 }
+
+source flow/common/spares.tcl

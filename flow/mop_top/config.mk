@@ -49,9 +49,16 @@ export SET_RC_TCL = $(TOP_FLOW)/rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_placed.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/placed.tcl
 export TNS_END_PERCENT = 100
+
+# Spare clusters on the grid over the lanes and at the centroids of the APB
+# registers (and of their read data), the APB bridge, the BIST sequencer,
+# the credit counter and the allocator (flow/common/spares.tcl)
+include $(PROJECT)/flow/common/spares.mk
+export SPARE_CENTROIDS = regs:u_regs.* regs_response:u_regs.response_data* apb:u_apb.* \
+  bist:u_bist_seq.* credit:u_ring_read.*credit* alloc:u_alloc.*
 
 # Clock tree (doc/plan.rst, Clock tree)
 # The tree holds the spine's registers alone. The ring macros and the

@@ -75,8 +75,11 @@ module mop_part_scan_tb;
     int found;
     int seed;
     int failures;
+    int spare_flops;
 
     if (!$value$plusargs("chains=%s", path)) $fatal(1, "no +chains=FILE");
+    // Plain flops left off the chains, counted in the netlist by the make target
+    if (!$value$plusargs("spare_flops=%d", spare_flops)) $fatal(1, "no +spare_flops=N");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot read %s", path);
@@ -122,7 +125,7 @@ module mop_part_scan_tb;
     if (failures != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
     end else begin
-      $display("SCAN PASS: %0d chains flushed", CHAINS);
+      $display("SCAN PASS: %0d chains flushed, %0d spare flip-flops off the chains (spare_*_dff_*)", CHAINS, spare_flops);
     end
     $finish;
   end

@@ -170,9 +170,14 @@ module mop_top_scan_tb;
     int seed;
     int failures;
     int longest;
+    int spine_spares;
+    int part_spares;
 
     if (!$value$plusargs("part_chains=%s", part_path)) $fatal(1, "no +part_chains=FILE");
     if (!$value$plusargs("spine_chains=%s", spine_path)) $fatal(1, "no +spine_chains=FILE");
+    // Plain flops left off the chains, counted in each netlist by the make target
+    if (!$value$plusargs("spine_spare_flops=%d", spine_spares)) $fatal(1, "no +spine_spare_flops=N");
+    if (!$value$plusargs("part_spare_flops=%d", part_spares)) $fatal(1, "no +part_spare_flops=N");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     for (int c = 0; c < CHAINS; c++) length[c] = -1;
     read_part_chains(part_path);
@@ -219,7 +224,8 @@ module mop_top_scan_tb;
     if (failures != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
     end else begin
-      $display("SCAN PASS: %0d chains flushed, longest %0d flops", CHAINS, longest);
+      $display("SCAN PASS: %0d chains flushed, longest %0d flops; %0d spare flip-flops off the chains (spare_*_dff_*), %0d in the spine and %0d in each partition",
+               CHAINS, longest, spine_spares + PARTS * part_spares, spine_spares, part_spares);
     end
     $finish;
   end

@@ -301,6 +301,7 @@ installed on the build machine. Murphi models need the Debian package
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
 | `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
+| `make spares-part`, `make spares-top` | The spare cell clusters of each routed level by kind, their ties, loads and clocks, and the figures with and without them; `make spares-part-probe` and `make spares-top-probe` see the check fail on a DEF with one spare removed or untied |
 | `make model` | The Murphi models (outside CI) |
 | `make flow-part`, `make flow-top` | Layout of the partition and the top |
 | `make well-taps`, `make well-taps-probe` | The per-well tap count on the top's merged GDS, and its check on two GDS copies with one n-well's taps removed |
