@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-source bench-eco1 synth-top-eco1 eqcheck-top-eco1 eco1-top flat-top clock-latency handoff sender-hold well-taps"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-source bench-eco1 synth-top-eco1 eqcheck-top-eco1 eco1-top flat-top clock-latency handoff sender-hold well-taps spares-part spares-top"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -30,8 +30,14 @@ ci-top:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory early-top
 
+# ECO 1 in CI: the patched copy, and its design and bench checks
+.PHONY: ci-eco1
+ci-eco1:
+	$(MAKE) --no-print-directory eco1-source
+	signoff run signoff/mop_top_eco1.toml --only design,bench --out $(BUILD)/signoff/eco1_quick
+
 # Continuous integration: every step runs, and the summary line counts them.
-CI_STEPS := signoff-quick proofs ci-part ci-top
+CI_STEPS := signoff-quick proofs ci-part ci-top ci-eco1
 
 .PHONY: ci
 ci:
@@ -50,6 +56,7 @@ ci:
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
   signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe wells-rule wells-rule-probe flat-top clock-latency clock-latency-probe port-budgets \
+  signoff-eco1-layout signoff-eco1 signoff-eco1-own \
   test-bist test-bist-netlist test-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
@@ -63,6 +70,7 @@ signoff-part:
 signoff-part-own:
 	$(MAKE) --no-print-directory scan-part reset-part
 	$(MAKE) --no-print-directory check-part PART_EXPORT_STAGE=6_final
+	$(MAKE) --no-print-directory spares-part spares-part-probe
 
 signoff-top-layout:
 	$(MAKE) --no-print-directory synth-top route-top
@@ -75,6 +83,42 @@ signoff-top:
 
 signoff-top-own:
 	$(MAKE) --no-print-directory scan-top reset-top
+	$(MAKE) --no-print-directory spares-top spares-top-probe
+
+# ECO 1 on the routed base top (eco/eco1, doc/plan.rst, ECO): the patched
+# copy and its bench, its synthesis, the metal-only change with its proof
+# before routing, the frozen layers, then the sign-off configuration of its
+# own and the project's checks on its netlist
+ECO1_FINAL = $(BUILD)/top_eco1/final
+ECO1_OUT = $(BUILD)/top_eco1
+.PHONY: signoff-eco1-layout signoff-eco1 signoff-eco1-own eco1-base-differs
+signoff-eco1-layout:
+	$(MAKE) --no-print-directory eco1-source bench-eco1 synth-top-eco1
+	$(MAKE) --no-print-directory eco1-top eco1-frozen-probe final-top-eco1
+
+signoff-eco1:
+	signoff run signoff/mop_top_eco1.toml --record --out $(BUILD)/signoff/mop_top_eco1
+
+signoff-eco1-own:
+	$(MAKE) --no-print-directory eqcheck-top-eco1 ECO1_NET=$(ECO1_FINAL)/mop_top.v ECO1_REF=patched
+	$(MAKE) --no-print-directory eco1-base-differs
+	$(MAKE) --no-print-directory scan-top reset-top TOP_SIM_NET=$(ECO1_FINAL)/mop_top.v TOP_SIM_OUT=$(ECO1_OUT)/sim
+	$(MAKE) --no-print-directory spares-top SPARES_TOP_DEF=$(ECO1_FINAL)/mop_top.def \
+	  SPARES_USED="$$(sed -n 's|^eco1 \(spare_[0-9]*_[a-z0-9]*_[0-9]*\)/.*|\1|p' $(TOP_ECO1)/patch.log | sort -u | tr '\n' ' ')"
+	$(MAKE) --no-print-directory test-bist-netlist BISTNET_NET=$(ECO1_FINAL)/mop_top.v BISTNET_OUT=$(ECO1_OUT)/bistnet
+	$(MAKE) --no-print-directory flat-top TOP_FLAT=$(ECO1_OUT)/flat TOP_FLAT_TOP=$(BUILD)/signoff/mop_top_eco1
+	$(MAKE) --no-print-directory wells-rule WELLS_RULE_LEVEL=mop_top_eco1 WELLS_RULE_TOP_DEF=$(ECO1_FINAL)/mop_top.def
+
+# The ECO's netlist against the base RTL must differ, at the changed bits of
+# the response register alone
+ECO1_CHANGED_POINTS := u_regs.response_data[0], u_regs.response_data[1], u_regs.response_data[6]
+eco1-base-differs:
+	@if $(MAKE) --no-print-directory eqcheck-top-eco1 ECO1_NET=$(ECO1_FINAL)/mop_top.v ECO1_REF=base > $(ECO1_OUT)/base_differs.log 2>&1; then \
+	  echo "eco1-base-differs: the ECO's netlist equals the base RTL"; exit 1; fi
+	@grep "^eqcheck-top-eco1: " $(ECO1_OUT)/base_differs.log
+	@grep -qxF "eqcheck-top-eco1: compare points not proved equal: $(ECO1_CHANGED_POINTS)" $(ECO1_OUT)/base_differs.log \
+	  || { echo "eco1-base-differs: the points that differ are not $(ECO1_CHANGED_POINTS)"; exit 1; }
+	@echo "eco1-base-differs: the ECO's netlist differs from the base RTL at $(ECO1_CHANGED_POINTS) alone"
 
 # Proofs that the drain mutants 23 and 108 of the partition's mutant draw
 # change no port of the partition under its input contract, and 98 of the
@@ -183,7 +227,7 @@ hold-classes-top:
 # M1 to M4 and the cuts between, and no cell or port moves. The probe moves
 # one M5 wire of a net that the ECO did not touch, then one cell by a site,
 # and passes only when the comparison fails on each.
-ECO1_OPEN_LAYERS := M1,V1,M2,V2,M3,V3,M4
+ECO1_OPEN_LAYERS := M1,V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
 ECO1_FROZEN = $(TOP_PIN) $(PYTHON_EXE) scripts/frozen_layers.py $(TOP_ECO1_BASE) $(1) --lef $(firstword $(TOP_LEFS)) \
   --open $(ECO1_OPEN_LAYERS) --nets $(TOP_ECO1)/nets.txt
 .PHONY: eco1-frozen eco1-frozen-probe
@@ -237,6 +281,62 @@ well-taps-probe:
 	    echo "well-taps-probe: $$name.gds: '$$found' n-wells without a tap, $$wanted wanted"; cat $(WELL_TAPS_PROBE)/$$name.log; exit 1; fi; \
 	  echo "well-taps-probe: $$name.gds fails on $$found n-wells without a tap, as it should"; \
 	done
+
+# Spare cell clusters of both routed levels (scripts/spares.py): the count by
+# kind against the clusters that the layout stage recorded, their ties, loads
+# and clocks, and the figures with and without them; each probe passes only
+# when the check fails on a copy of the DEF with one spare removed or one
+# input untied
+
+SPARES_SETTINGS := flow/common/spares.mk
+SPARES_TT_LIBS   = $(call asap7_libs,TT)
+SPARES_PROBE    := $(BUILD)/spares_probe
+
+SPARES_PART_DEF    ?= $(PART_FINAL)/mop_part.def
+SPARES_PART_RECORD ?= $(PART_FINAL)/spares.tsv
+SPARES_TOP_DEF     ?= $(TOP_FINAL)/mop_top.def
+SPARES_TOP_RECORD  ?= $(TOP_FINAL)/spares.tsv
+
+spares_check = python3 scripts/spares.py check $(1) --record $(2) --settings $(SPARES_SETTINGS) \
+  --lef $(3) --lib $(SPARES_TT_LIBS) $(4)
+
+.PHONY: spares-part spares-top spares-part-probe spares-top-probe
+spares-part:
+	$(PART_RUN) $(call spares_check,$(SPARES_PART_DEF),$(SPARES_PART_RECORD),$(PART_LEFS))
+
+spares-top:
+	$(TOP_PIN) $(call spares_check,$(SPARES_TOP_DEF),$(SPARES_TOP_RECORD),$(TOP_LEFS),$(TOP_PART_VIEWS)/mop_part_typical.lib --partition-master mop_part $(if $(SPARES_USED),--used $(SPARES_USED)))
+
+# The check must fail on each copy, and name the spare that was changed
+define spares_probe
+	@mkdir -p $(SPARES_PROBE)
+	@for kind in remove untie; do \
+	  out=$(SPARES_PROBE)/$(1)_$$kind.def; \
+	  name=$$(python3 scripts/spares.py probe $(2) --record $(3) --kind $$kind --out $$out \
+	    | sed -n 's/.* with \(spare_[0-9]*_[a-z0-9]*_[0-9]*\) .*/\1/p'); \
+	  test -n "$$name" || { echo "$(1) probe: no $$kind copy written"; exit 1; }; \
+	  if $(call spares_check,$$out,$(3),$(4),$(5)) > $$out.log 2>&1; then \
+	    echo "$(1) probe: the check passed $$out"; exit 1; fi; \
+	  grep -q "^spares: FAIL.*$$name" $$out.log || { echo "$(1) probe: the check did not fail on $$name"; tail -5 $$out.log; exit 1; }; \
+	  echo "$(1) probe: $$(grep '^spares: FAIL' $$out.log)"; \
+	done
+endef
+
+# The scan flush's flop count must fail on a netlist whose spare flop has
+# another name, since an unchained plain flop that is not a spare stays a fault
+spares-part-probe:
+	$(call spares_probe,part,$(SPARES_PART_DEF),$(SPARES_PART_RECORD),$(PART_LEFS))
+	@grep -q '^ *DFFHQNx1_ASAP7_75t_R spare_01_dff_1 ' $(PART_FINAL)/mop_part.v \
+	  || { echo "part probe: no spare_01_dff_1 in $(PART_FINAL)/mop_part.v"; exit 1; }
+	@sed 's/^\( *DFFHQNx1_ASAP7_75t_R \)spare_01_dff_1 /\1u_drain_extra /' $(PART_FINAL)/mop_part.v > $(SPARES_PROBE)/part_renamed.v
+	@if python3 scripts/spares.py flops --netlist $(SPARES_PROBE)/part_renamed.v --chains $(PART_FINAL)/scan_chains.tsv \
+	  > $(SPARES_PROBE)/part_renamed.log 2>&1; then echo "part probe: the flop count passed part_renamed.v"; exit 1; fi
+	@grep -q "FAIL, 1 other flip-flops off the chains, such as u_drain_extra" $(SPARES_PROBE)/part_renamed.log \
+	  || { echo "part probe: the flop count did not fail on u_drain_extra"; cat $(SPARES_PROBE)/part_renamed.log; exit 1; }
+	@echo "part probe: $$(grep FAIL $(SPARES_PROBE)/part_renamed.log)"
+
+spares-top-probe:
+	$(call spares_probe,top,$(SPARES_TOP_DEF),$(SPARES_TOP_RECORD),$(TOP_LEFS),$(TOP_PART_VIEWS)/mop_part_typical.lib --partition-master mop_part)
 
 # The rule of the lvs wells tool row, counted on the layouts: a partition
 # n-well fails at the top when it holds a logic cell of a master that the

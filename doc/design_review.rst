@@ -384,9 +384,9 @@ before the spares' first layout run. The plan was then fixed as below.
    * - R6-1
      - ECO 1 took two ``AO21x1`` from one cluster, which holds one.
      - Medium
-     - Bit 1 takes a ``NAND2x1`` and an ``INVx2`` (its inverted sum ANDed
-       with the inverted ``ID`` read select), and bit 6 an ``INVx2`` and the
-       ``AO21x1``, which one cluster holds.
+     - Bit 1 takes two ``NAND2x1`` and an ``INVx2``, and bit 6 a
+       ``NAND3x1``, a ``NOR2x1`` and the ``AO21x1`` of the east lane's
+       cluster, since its register stands there.
      - The ECO script's checks of each cell it takes, and the equivalence
        proof of the edited netlist.
    * - R6-2
@@ -431,7 +431,8 @@ before the spares' first layout run. The plan was then fixed as below.
    * - R6-6
      - The frozen table named V4 to V8 and left V9 out.
      - Low
-     - V4 to V9 are frozen.
+     - The table holds every cut and metal above the ECO's open layers,
+       V9 and the pad layer included (ECO 1: V6 to V9, M7 to M9, Pad).
      - Sign-off's frozen check on ECO 1.
    * - R6-7
      - Spare flip-flops on the tree cost clock power that the plan counted

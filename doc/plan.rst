@@ -617,8 +617,9 @@ tens of um inside one logic lane. M5 to M7 carry the spine's north-south
 buses and east-west crossings at close to their capacity, so a change there
 would move long nets whose timing was closed, and M8 and M9 carry the power
 grid. The ring macros block M1 to M4, so an ECO net cannot cross a ring
-column. A fix whose cone spans both lanes needs M5 opened, which is a
-decision for that ECO's plan. M3 is crowded in the lanes at the spine's
+column. A fix whose cone spans both lanes needs M5 and M6 opened (M5
+runs north-south and M6 crosses the columns), which is a decision for that
+ECO's plan, as it is for ECO 1 below. M3 is crowded in the lanes at the spine's
 mid-height, so the nets of a fix there should stay short. The ``[frozen]``
 table holds V4 to V9, M5 to M9 and the pad layer, and also the base layers (every cell in its place,
 fill included), the pins and their order, the ports, the outline and the
@@ -656,27 +657,36 @@ Bit    Base                 ECO 1
 =====  ===================  ===================================================
 0      ``ID`` term = 1      the ``ID`` word compare's input to the bit's sum
                             is moved to the cluster's tie-low net
-1      no ``ID`` term       a ``NAND2x1`` and an ``INVx2`` AND the bit's
+1      no ``ID`` term       two ``NAND2x1`` and an ``INVx2`` AND the bit's
                             inverted sum with the inverted ``ID`` read select
-6      no ``STATUS`` term   an ``INVx2`` and an ``AO21x1`` OR the ``STATUS``
-                            read select and BIST busy into the bit's sum
+6      no ``STATUS`` term   a ``NAND3x1`` and a ``NOR2x1`` make the
+                            ``STATUS`` read during BIST, and an ``AO21x1``
+                            ORs it, with the load enable, into the bit's next
+                            value
 =====  ===================  ===================================================
 
 Synthesis masks the bits differently. Bit 0's sum enters a load term that
 holds the write and alignment checks, so its ``ID`` term is the bare word
 compare (``addr[11:2]`` equal to 0), and tying that input low removes the
-term at every address. Bits 1 and 6 take the base's read selects of ``ID``
-and ``STATUS``, which already hold the whole word compare, the write check
-and the alignment and range checks, so a write, a misaligned address and
-an unmapped word still read 0. The busy net is the inverter output that
-already feeds ``BIST_STATUS[0]``, so a read of ``STATUS`` gets busy in the
-cycle in which ``BIST_STATUS`` would. The four cells (a ``NAND2x1``, two
-``INVx2`` and an ``AO21x1``) come from the nearest cluster that holds them
-all free, which is the spine's response-register cluster.
+term at every address. Bits 1 and 6 take the word compares of ``ID`` and
+``STATUS`` under the base's read mask, which holds the write check and the
+alignment and range checks, so a write, a misaligned address and an
+unmapped word still read 0. The busy bit is the busy register's own output,
+which also feeds ``BIST_STATUS[0]``, so a read of ``STATUS`` gets busy in
+the cycle in which ``BIST_STATUS`` would.
 
-The cone lies in the spine's west lane, within about 15 um of
-``u_regs.response_data`` and of the BIST sequencer's busy register (the
-routed 1.5 layout). On the release 1.5 sign-off run the three endpoints
+The routed base puts bits 0 and 1 of the response register, the decodes
+and the busy register in the spine's west lane, and bit 6's register with
+the load enable's buffer in the east lane. The west cells take the
+``credit`` cluster (11 um from bit 1's register) and the AO21 the east
+lane's response cluster (2 um from bit 6's), so the one new net
+``eco1_status_busy`` crosses the ring column. The ring macros block M1 to
+M4, and M5 runs north-south, so ECO 1 opens M5 and M6 with the cuts V4 and
+V5 as well, and its ``[frozen]`` table holds V6 to V9, M7 to M9 and the pad
+layer. Every other net keeps its wiring there too, as the routing above
+holds it.
+
+On the release 1.5 sign-off run the three endpoints
 had this slack:
 
 ===============================  =============  =============
@@ -687,11 +697,10 @@ Endpoint                         Setup at SS    Hold at FF
 ``u_regs.response_data[6]``      +170.7 ps      +46.8 ps
 ===============================  =============  =============
 
-Two spares and their nets of 15 um cost about 80 ps at SS, which leaves bits 1
+Bit 1's two spares and their nets cost about 80 ps at SS, and bit 6 gets
+one ``AO21x1`` after its existing logic, which leaves bits 1
 and 6 more than 50 ps above the target. The new hold path of bit 6 starts
-at the busy register, whose clock comes from the same leaves of the spine's
-tree, and passes the busy inverter, the ``AO21x1`` and the bit's load
-term, as short as the ``BIST_STATUS[0]`` path that meets hold today. ECO 1's sign-off judges
+at the busy register and crosses the ring column, so it is long. ECO 1's sign-off judges
 both at every corner. The script names every instance and pin that it
 touches and checks each one's cell and net before it changes anything, so
 that it stops on a base that is not the one it was written for.

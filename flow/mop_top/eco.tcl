@@ -7,6 +7,12 @@ foreach corner {SS TT FF} {
 }
 read_db $::env(ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The repair extracts on its own, and the technology LEF has no cut
+# resistance: the same values as the rounds' check (flow/common/extract.tcl)
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 source $::env(TOP_FLOW)/final.tcl
 foreach corner {SS TT FF} { read_spef -corner $corner $::env(ECO_SPEF) }
 set ::clock_tree_built 1
@@ -22,6 +28,25 @@ report_tns -min -digits 1
 
 # Cells already placed stay put; only new and resized cells move
 remove_fillers
+
+# Hold ends that the rounds' check found under its aim get a delay cell
+# first, since the repair's own extraction reads some of them several ps
+# better and leaves them alone
+if {[info exists ::env(ECO_HOLD_PINS)] && [file exists $::env(ECO_HOLD_PINS)]} {
+  set file [open $::env(ECO_HOLD_PINS)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    if {$name eq ""} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "eco.tcl: no single pin $name"
+    }
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+    puts "ECO hold cell before $name"
+  }
+  detailed_placement
+}
 # The repair on extracted parasitics, with its routing, is the layout tool's
 # own command: the make include names the script that runs it, with the
 # margins ECO_HOLD_MARGIN and ECO_SETUP_MARGIN

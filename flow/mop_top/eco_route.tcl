@@ -121,6 +121,9 @@ switch $::env(ECO_STEP) {
     puts $names_file [join [lsort $names] \n]
     close $names_file
     write_def $::env(ECO_OUT_DEF)
+    if {[info exists ::env(ECO_OUT_NETLIST)]} {
+      write_verilog $::env(ECO_OUT_NETLIST)
+    }
   }
 
   route {
@@ -183,7 +186,41 @@ switch $::env(ECO_STEP) {
       $wire detach
       lappend detached $net $wire
     }
-    puts "eco_route held [llength $held] nets with $shapes shapes"
+
+    # Rectangle patches of the DEF's wiring are not on the wire's paths, so
+    # they are held from the DEF's text
+    set patches 0
+    set file [open $::env(ECO_DEF)]
+    set in_nets 0
+    set name ""
+    while {[gets $file line] >= 0} {
+      if {!$in_nets} {
+        if {[string match "NETS *" $line]} { set in_nets 1 }
+        continue
+      }
+      if {[string match "END NETS*" $line]} break
+      if {[regexp {^\s*- (\S+)} $line -> name]} {
+        if {[$block findNet $name] eq "NULL"} {
+          set name [string map {\\ ""} $name]
+        }
+      }
+      if {[regexp {(?:ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+        if {[dict exists $changed_names $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "eco_route: no net $name for a patch in $::env(ECO_DEF)"
+        }
+        set swires [$net getSWires]
+        if {[llength $swires] == 0} {
+          set swires [list [odb::dbSWire_create $net ROUTED]]
+        }
+        odb::dbSBox_create [lindex $swires end] [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+          [expr {$x + $x2}] [expr {$y + $y2}] STRIPE
+        incr patches
+      }
+    }
+    close $file
+    puts "eco_route held [llength $held] nets with $shapes shapes and $patches patches"
     step_done hold $start
 
     # The changed nets on the open layers
