@@ -6,4 +6,4 @@ if {[info exists ::env(ECO_HOLD_ARGS)] && $::env(ECO_HOLD_ARGS) ne ""} {
   set hold_args [list -hold_args $::env(ECO_HOLD_ARGS)]
 }
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" {*}$hold_args
+  -extract_args "-exact -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" {*}$hold_args

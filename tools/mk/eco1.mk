@@ -67,21 +67,21 @@ $(ECO1_TOP)/synth/mop_top.v: $(ECO1_STAMP) $(wildcard constraints/mop_top/*.sdc)
 # RTL (ECO1_REF), the partitions and macros compared at their pins as boxes.
 # The scan outputs are taken off both designs, with scan_en held low. The
 # three clocks are unrelated, so glitches and crossings are not judged here.
-# The hints come from the synthesis that the netlist descends from: the
-# patched one for its own netlist, else the base, which the routed top and
-# its ECO keep. The checker refuses paths through links and inputs in its own
+# The hints come from the synthesis of the RTL compared against. Against the
+# patched RTL, hints from the base synthesis leave the ECO's netlist
+# undecided. The checker refuses paths through links and inputs in its own
 # folder, so it runs in the real build folder with its inputs one folder below.
 ECO1_SYNTH_NET := $(ECO1_TOP)/synth/mop_top.v
 ECO1_NET ?= $(ECO1_SYNTH_NET)
 ECO1_REF ?= patched
 ECO1_REF_RTL = $(if $(filter base,$(ECO1_REF)),$(TOP_RTL),$(ECO1_TOP_RTL))
-ECO1_HINT_SYNTH = $(if $(filter $(ECO1_SYNTH_NET),$(ECO1_NET)),synth-top-eco1,synth-top)
-ECO1_HINTS ?= $(if $(filter $(ECO1_SYNTH_NET),$(ECO1_NET)),$(ECO1_TOP),$(TOP_BUILD))/synth/stages
+ECO1_HINT_SYNTH = $(if $(filter base,$(ECO1_REF)),synth-top,synth-top-eco1)
+ECO1_HINTS ?= $(if $(filter base,$(ECO1_REF)),$(TOP_BUILD),$(ECO1_TOP))/synth/stages
 ECO1_EQUIV ?= $(abspath $(shell realpath -m $(ECO1_TOP)))/eqcheck/$(ECO1_REF)_$(notdir $(basename $(ECO1_NET)))
 ECO1_EQUIV_SECONDS ?= 3600
 eco1_comma := ,
 eco1_space := $(subst x,,x x)
-ECO1_EQUIV_LIBS = $(subst $(eco1_space),$(eco1_comma)$(eco1_space),$(strip $(foreach lib,$(TOP_SLOW_LIBS),'$(lib)')))
+ECO1_EQUIV_LIBS = $(subst $(eco1_space),$(eco1_comma)$(eco1_space),$(strip $(foreach lib,$(shell realpath -m $(TOP_SLOW_LIBS)),'$(lib)')))
 
 .PHONY: eqcheck-top-eco1
 eqcheck-top-eco1: $(ECO1_STAMP) $(ECO1_HINT_SYNTH)

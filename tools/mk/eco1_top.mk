@@ -9,16 +9,20 @@ TOP_ECO1 = $(TOP_BUILD)/eco1
 TOP_ECO1_RESULTS = $(TOP_ORFS)/results/asap7/mop_top/eco1
 TOP_ECO1_BASE ?= $(TOP_ECO_RESULTS)/6_final.def
 TOP_ECO1_BASE_SDC ?= $(TOP_ECO_RESULTS)/6_final.sdc
-TOP_ECO1_EDITS ?= tests/cases/eco1_swap.tcl
-TOP_ECO1_RUN = ECO_LEFS="$(TOP_LEFS)" ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M4 ECO_NETS=$(TOP_ECO1)/nets.txt
+TOP_ECO1_EDITS ?= eco/eco1/edits.tcl
+TOP_ECO1_BOTTOM_LAYER ?= M2
+TOP_ECO1_TOP_LAYER ?= M6
+TOP_ECO1_RUN = ECO_LEFS="$(TOP_LEFS)" ECO_BOTTOM_LAYER=$(TOP_ECO1_BOTTOM_LAYER) ECO_TOP_LAYER=$(TOP_ECO1_TOP_LAYER) ECO_NETS=$(TOP_ECO1)/nets.txt
 
 .PHONY: eco1-top
 eco1-top:
 	@mkdir -p $(TOP_ECO1) $(TOP_ECO1_RESULTS)
 	@test -f $(TOP_PART_GDS) || { echo "eco1-top: no partition GDS at $(TOP_PART_GDS)"; exit 1; }
-	$(TOP_ECO1_RUN) ECO_STEP=patch ECO_DEF=$(TOP_ECO1_BASE) ECO_EDITS=$(TOP_ECO1_EDITS) ECO_OUT_DEF=$(TOP_ECO1)/patched.def \
+	$(TOP_ECO1_RUN) ECO_STEP=patch ECO_DEF=$(TOP_ECO1_BASE) ECO_EDITS=$(TOP_ECO1_EDITS) ECO_OUT_DEF=$(TOP_ECO1)/patched.def ECO_OUT_NETLIST=$(TOP_ECO1)/patched.v \
 	  $(TOP_PIN) $(PNR) -exit -no_init -threads $(TOP_CORES) flow/mop_top/eco_route.tcl > $(TOP_ECO1)/patch.log 2>&1 \
 	  || { tail -20 $(TOP_ECO1)/patch.log; exit 1; }
+	$(if $(filter eco/eco1/edits.tcl,$(TOP_ECO1_EDITS)),$(MAKE) --no-print-directory eqcheck-top-eco1 ECO1_REF=patched \
+	  ECO1_NET=$(TOP_ECO1)/patched.v ECO1_EQUIV=$(abspath $(shell realpath -m $(TOP_ECO1)))/eqcheck_patched)
 	$(TOP_ECO1_RUN) ECO_STEP=route ECO_DEF=$(TOP_ECO1)/patched.def ECO_OUT_DEF=$(TOP_ECO1)/routed.def \
 	  ECO_DRC_REPORT=$(TOP_ECO1)/route_drc.rpt \
 	  $(TOP_PIN) openroad -exit -no_init -threads $(TOP_CORES) flow/mop_top/eco_route.tcl > $(TOP_ECO1)/route.log 2>&1 \
@@ -32,3 +36,12 @@ eco1-top:
 	cp $(TOP_ECO1_BASE_SDC) $(TOP_ECO1_RESULTS)/6_final.sdc
 	$(TOP_ORFS_MAKE) FLOW_VARIANT=eco1 do-6_report do-gds
 	$(MAKE) --no-print-directory eco1-frozen
+
+# The ECO's final layout where its sign-off configuration reads it; the scan
+# chains are the base's
+TOP_ECO1_FINAL := $(BUILD)/top_eco1/final
+.PHONY: final-top-eco1
+final-top-eco1:
+	@mkdir -p $(TOP_ECO1_FINAL)
+	for kind in def gds v spef; do cp $(TOP_ECO1_RESULTS)/6_final.$$kind $(TOP_ECO1_FINAL)/mop_top.$$kind; done
+	cp $(TOP_FINAL)/scan_chains.tsv $(TOP_ECO1_FINAL)/scan_chains.tsv

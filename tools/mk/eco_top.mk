@@ -14,6 +14,8 @@ TOP_ECO_HOLD_MARGIN ?= 6
 # hold 5 ps)
 TOP_ECO_SETUP_MARGIN ?= 34
 TOP_ECO_HOLD_AIM ?= 5
+# Delay cell for the ends that the check finds under the aim
+TOP_ECO_HOLD_CELL ?= HB2xp67_ASAP7_75t_R
 # A round that still misses these after the last round fails the stage
 TOP_ECO_SETUP_BAR ?= 10
 # The repair aims well above the target, because it judges the layout
@@ -74,9 +76,12 @@ eco-top:
 	    echo "ECO: round $$round meets in every mode and corner, below the targets in: $$failing"; break; \
 	  fi; \
 	  next=$$((round + 1)); \
+	  awk -v aim=$(TOP_ECO_HOLD_AIM) '/^min_delay\/hold/ { table = 1; next } /^Startpoint/ { table = 0 } \
+	    table && $$2 ~ /^\(/ && $$5 + 0 < aim { print $$1 }' $(TOP_ECO)/round$$round.check/*.rpt | sort -u > $(TOP_ECO)/round$$next.hold_pins; \
 	  ECO_LIBS_SS="$(call TOP_ECO_LIBS,SS,slow)" ECO_LIBS_TT="$(call TOP_ECO_LIBS,TT,typical)" ECO_LIBS_FF="$(call TOP_ECO_LIBS,FF,fast)" \
 	    ECO_IN=$(TOP_ECO)/round$$round.odb ECO_OUT=$(TOP_ECO)/round$$next.odb ECO_SPEF=$(TOP_ECO)/round$$round.spef \
 	    ECO_SDC=constraints/mop_top/layout.sdc ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_HOLD_ARGS="$(TOP_ECO_HOLD_ARGS)" \
+	    ECO_HOLD_PINS=$(TOP_ECO)/round$$next.hold_pins ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) \
 	    ECO_SETUP_MARGIN=$(TOP_ECO_REPAIR_SETUP_MARGIN) PLATFORM_DIR=$(ASAP7) TOP_FLOW=flow/mop_top \
 	    ECO_DONT_USE="$(TOP_FLOW_DONT_USE)" ECO_FILL_CELLS="$(TOP_ECO_FILL)" ECO_REPAIR_TCL=$(CURDIR)/tools/hooks/top_eco_repair.tcl \
 	    $(TOP_PIN) $(PNR) -exit -no_init -threads $(TOP_CORES) flow/mop_top/eco.tcl > $(TOP_ECO)/round$$next.log 2>&1 \

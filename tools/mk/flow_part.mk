@@ -93,6 +93,7 @@ final-part:
 	cp $(PART_RESULTS)/6_final.gds $(PART_FINAL)/mop_part.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_FINAL)/mop_part.v
 	cp $(PART_RESULTS)/4_scan_chains.tsv $(PART_FINAL)/scan_chains.tsv
+	cp $(PART_RESULTS)/3_spares.tsv $(PART_FINAL)/spares.tsv
 
 # Views for the top: the LEF, and the Liberty of each corner in a session of its own
 PART_VIEWS      := $(PART_OUT)/views
@@ -234,10 +235,15 @@ $(PART_CELLS): $(PART_CELL_SRC)
 	done
 	cat $@.R $@.L $@.SL > $@
 
+# The flush takes every scan flop of the netlist to be on the chain table and
+# every plain flop to be a spare (scripts/spares.py flops), and names the spares.
 .PHONY: scan-part reset-part
 scan-part: $(PART_CELLS)
+	$(PART_RUN) python3 scripts/spares.py flops --netlist $(PART_SIM_NET) --chains $(PART_SCAN_CHAINS) \
+	  | tee $(PART_SIM_OUT)/flops.log; test $${PIPESTATUS[0]} -eq 0
+	spares=$$(sed -n 's/.*: \([0-9]*\) spare flip-flops off the chains.*/\1/p' $(PART_SIM_OUT)/flops.log); \
 	$(PART_RUN) $(SIM) --seed 1 --timescale 1ns/1ps -nospecify --top mop_part_scan_tb \
-	  tests/scan/mop_part_scan_tb.sv $(PART_SIM_FILES) +chains=$(PART_SCAN_CHAINS) > $(PART_SIM_OUT)/scan.log 2>&1; \
+	  tests/scan/mop_part_scan_tb.sv $(PART_SIM_FILES) +chains=$(PART_SCAN_CHAINS) +spare_flops=$$spares > $(PART_SIM_OUT)/scan.log 2>&1; \
 	  status=$$?; grep -E "^chain|SCAN (PASS|FAIL)" $(PART_SIM_OUT)/scan.log | tail -20; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(PART_SIM_OUT)/scan.log
 

@@ -64,7 +64,7 @@ TOP_STAGE_RUN = RESULTS_DIR=$(TOP_RESULTS) REPORTS_DIR=$(TOP_REPORTS) TOP_FLOW=f
 # start the layout anew: the netlist, the layout scripts and settings, the
 # hooks and the partition's views. The flow's own make rule goes by file
 # dates, and only for some of them.
-TOP_STAGE_INPUTS = $(TOP_BUILD)/synth/mop_top.v $(sort $(wildcard flow/mop_top/*.tcl flow/mop_top/*.mk flow/common/*.tcl)) \
+TOP_STAGE_INPUTS = $(TOP_BUILD)/synth/mop_top.v $(sort $(wildcard flow/mop_top/*.tcl flow/mop_top/*.mk flow/common/*.tcl flow/common/*.mk)) \
   flow/outline.mk $(wildcard constraints/mop_top/*.sdc) $(TOP_TOOL_TCL) $(TOP_ROUTE_TOOL_TCL) \
   $(TOP_PART_VIEWS)/mop_part.lef $(wildcard $(TOP_PART_VIEWS)/mop_part_*.lib $(TOP_PART_VIEWS)/mop_part_*.clock)
 flow-top: $(TOP_BUILD)/synth/mop_top.v
@@ -115,6 +115,7 @@ final-top:
 	@mkdir -p $(TOP_FINAL)
 	for kind in def gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_FINAL)/mop_top.$$kind; done
 	cp $(TOP_RESULTS)/4_scan_chains.tsv $(TOP_FINAL)/scan_chains.tsv
+	cp $(TOP_RESULTS)/3_spares.tsv $(TOP_FINAL)/spares.tsv
 
 # Pictures of the top for the documents: the final layout with the
 # partitions' contents, from the final DEF unless TOP_PICTURE_DEF names

@@ -16,8 +16,13 @@ TOP_SIM_FLAGS        := --seed 1 --timescale 1ns/1ps -nospecify
 
 scan-top: $(PART_CELLS)
 	@mkdir -p $(TOP_SIM_OUT)
+	$(TOP_SIM_RUN) python3 scripts/spares.py flops --netlist $(TOP_SIM_NET) $(TOP_SIM_PART_NET) \
+	  --chains $(TOP_SCAN_CHAINS) $(TOP_SCAN_PART_CHAINS) | tee $(TOP_SIM_OUT)/flops.log; test $${PIPESTATUS[0]} -eq 0
+	spine=$$(sed -n 's|^$(TOP_SIM_NET): \([0-9]*\) spare flip-flops off the chains.*|\1|p' $(TOP_SIM_OUT)/flops.log); \
+	part=$$(sed -n 's|^$(TOP_SIM_PART_NET): \([0-9]*\) spare flip-flops off the chains.*|\1|p' $(TOP_SIM_OUT)/flops.log); \
 	$(TOP_SIM_RUN) $(SIM) $(TOP_SIM_FLAGS) --top mop_top_scan_tb tests/scan/mop_top_scan_tb.sv $(TOP_SIM_FILES) \
-	  +part_chains=$(TOP_SCAN_PART_CHAINS) +spine_chains=$(TOP_SCAN_CHAINS) > $(TOP_SIM_OUT)/scan.log 2>&1; \
+	  +part_chains=$(TOP_SCAN_PART_CHAINS) +spine_chains=$(TOP_SCAN_CHAINS) \
+	  +spine_spare_flops=$$spine +part_spare_flops=$$part > $(TOP_SIM_OUT)/scan.log 2>&1; \
 	  status=$$?; grep -E "^(chain|SCAN|ERROR|FATAL)|error:" $(TOP_SIM_OUT)/scan.log | tail -20; \
 	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(TOP_SIM_OUT)/scan.log
 
