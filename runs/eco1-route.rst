@@ -107,3 +107,15 @@ little about a change that crosses a crowded region with every neighbour
 fixed; should the detailed router leave a violation there, the route step
 stops. The ECO's own sign-off configuration is still to be written with the
 real change.
+
+On the 1.6 base
+---------------
+
+ECO 1 itself (``runs/eco1.rst``) found two gaps in the method above. A DEF
+rectangle patch of a held net (``RECT`` after a point) is not among the
+shapes of the wire's paths, so it was not held, and the router could place
+a changed net over it. The route step now reads every patch of the held
+nets from the DEF's text and adds it to their special wiring (86,637 on
+the 1.6 top). And ECO 1's cone spans both lanes, so its route opens M1 to
+M6 (``TOP_ECO1_TOP_LAYER``), with the frozen comparison and the sign-off
+configuration opened to match.

@@ -61,3 +61,6 @@ spares-part,mop_part,6_final,109.6,0,4.5,,,12313,33391,spares.rst
 spares-top-T1,mop_top,6_final,60.0,0,5.6,923,,14357,23334,spares.rst
 spares-top-T2,mop_top,6_final,53.3,0,6.4,849,,14436,24193,spares.rst
 spares-top-D,mop_top,6_final,55.6,,1.6,437,,14323,23295,spares.rst
+spares-part-T3,mop_part,6_final,73.0,0,,,,,33114,spares.rst
+spares-top-T3,mop_top,eco,32.3,0,7.3,1215,,,23754,spares.rst
+eco1-trial,mop_top,eco1,,,,,0,,,eco1.rst
