@@ -94,7 +94,7 @@ ECO1_OUT = $(BUILD)/top_eco1
 .PHONY: signoff-eco1-layout signoff-eco1 signoff-eco1-own eco1-base-differs
 signoff-eco1-layout:
 	$(MAKE) --no-print-directory eco1-source bench-eco1 synth-top-eco1
-	$(MAKE) --no-print-directory eco1-top eco1-frozen-probe final-top-eco1
+	$(MAKE) --no-print-directory eco1-top eco1-frozen-probe final-top-eco1 picture-top-eco1
 
 signoff-eco1:
 	signoff run signoff/mop_top_eco1.toml --record --out $(BUILD)/signoff/mop_top_eco1

@@ -1,5 +1,6 @@
 # Layout picture of a DEF over dimmed routing (PICTURE_LEFS, PICTURE_DEF, PICTURE_OUT, PICTURE_BLOCKS);
-# with PICTURE_CLOCK_ONLY=1 the clock tree alone over the macro and block outlines
+# with PICTURE_CLOCK_ONLY=1 the clock tree alone over the macro and block outlines; with
+# PICTURE_SPARES=1 the spare cells, and the nets named in PICTURE_NETS, over dimmed logic
 
 import os
 import re
@@ -14,6 +15,8 @@ MACRO = db.LayerInfo(1002, 0, "macro")
 BLOCK = db.LayerInfo(1003, 0, "block")
 CLOCK_WIRE = db.LayerInfo(1004, 0, "clock_wire")
 PIN = db.LayerInfo(1005, 0, "pin")
+SPARE = db.LayerInfo(1006, 0, "spare")
+ECO_WIRE = db.LayerInfo(1007, 0, "eco_wire")
 ROUTING = [f"M{level}" for level in range(1, 10)]
 
 
@@ -104,7 +107,7 @@ def master_name(cell):
     return re.sub(r"\$\d+$", "", cell.name)
 
 
-def annotate(layout, macros, nets, pin_margin):
+def annotate(layout, macros, nets, pin_margin, eco_nets=frozenset()):
     clock_nets, supply_nets = nets
     top = layout.top_cell()
     logic = layout.layer(LOGIC)
@@ -129,13 +132,17 @@ def annotate(layout, macros, nets, pin_margin):
             cell.shapes(macro).insert(outline)
     layout.delete_cells(spacers)
 
-    # Clock buffers and gates
+    # Clock buffers and gates, and the spare cells
     counted = 0
+    spare = layout.layer(SPARE)
+    eco_wire = layout.layer(ECO_WIRE)
     for instance in top.each_inst():
         name = instance.property("inst")
         master = master_name(instance.cell)
         if name is None:
             continue
+        if name.startswith("spare_"):
+            top.shapes(spare).insert(instance.bbox())
         # The tree builder's cells, and the trunk, root and delay cells of
         # the clock scripts
         if (name.startswith(("clkbuf", "clkload", "partition_trunk", "spine_root", "spine_middle"))
@@ -153,6 +160,8 @@ def annotate(layout, macros, nets, pin_margin):
             if shape.property("net") in clock_nets:
                 top.shapes(clock_wire).insert(shape)
                 wires += 1
+            if shape.property("net") in eco_nets:
+                top.shapes(eco_wire).insert(shape)
 
     # Pins, grown so that a pin edge reads as a band
     pins = db.Region()
@@ -212,13 +221,26 @@ def main():
     out = environment("PICTURE_OUT")
     size = int(environment("PICTURE_SIZE", "1500"))
     clock_only = os.environ.get("PICTURE_CLOCK_ONLY", "") == "1"
+    spares = os.environ.get("PICTURE_SPARES", "") == "1"
+    eco_nets = frozenset()
+    if spares:
+        nets_path = environment("PICTURE_NETS")
+        if not os.path.isfile(nets_path):
+            fail(f"missing net list {nets_path}")
+        eco_nets = frozenset(line.strip() for line in open(nets_path) if line.strip())
     macros = lef_macros(lefs)
 
     layout = read_def(def_path, lefs)
     die = layout.top_cell().bbox()
     pin_margin = 0.0018 * max(die.width(), die.height()) * layout.dbu
-    counted, wires, pins = annotate(layout, macros, def_nets(def_path), pin_margin)
+    counted, wires, pins = annotate(layout, macros, def_nets(def_path), pin_margin, eco_nets)
     print(f"{layout.top_cell().name}: {counted} clock cells, {wires} clock wire shapes, {pins} pins")
+    if spares:
+        spare_count = layout.top_cell().shapes(layout.layer(SPARE)).size()
+        eco_shapes = layout.top_cell().shapes(layout.layer(ECO_WIRE)).size()
+        print(f"{layout.top_cell().name}: {spare_count} spare cells, {eco_shapes} wire shapes of {len(eco_nets)} named nets")
+        if spare_count == 0 or eco_shapes == 0:
+            fail("no spare cells or no wires of the named nets")
     if counted == 0 or wires == 0 or pins == 0:
         fail("no clock tree or no pins found")
 
@@ -250,15 +272,26 @@ def main():
                for name in ROUTING if layout.find_layer(db.LayerInfo(name)) is not None]
     if clock_only:
         routing = []
+    if spares:
+        style(view, index, routing + [
+            (LOGIC, 0x28405a, 0x28405a, 0, False),
+            (MACRO, 0x1f4f3f, 0x4f8f70, 0, False),
+            (BLOCK, 0x000000, 0xe0e0e0, 1, False),
+            (PIN, 0xff3050, 0xff3050, 0, False),
+            (SPARE, 0xffe040, 0xffe040, 0, False),
+            (ECO_WIRE, 0xff40ff, 0xff40ff, 0, False),
+        ])
+        routing = None
     # The clock picture draws macros and partitions as outlines only
     macro_style = (MACRO, 0x000000, 0x7fe0b0, 1, False) if clock_only else (MACRO, 0x2f8f6f, 0x7fe0b0, 0, False)
-    style(view, index, routing + ([] if clock_only else [(LOGIC, 0x4f7fb0, 0x4f7fb0, 0, False)]) + [
-        macro_style,
-        (BLOCK, 0x000000, 0xe0e0e0, 1, False),
-        (CLOCK_WIRE, 0xb89530, 0xb89530, 0, False),
-        (CLOCK_CELL, 0xffb030, 0xffb030, 0, False),
-        (PIN, 0xff3050, 0xff3050, 0, False),
-    ])
+    if routing is not None:
+        style(view, index, routing + ([] if clock_only else [(LOGIC, 0x4f7fb0, 0x4f7fb0, 0, False)]) + [
+            macro_style,
+            (BLOCK, 0x000000, 0xe0e0e0, 1, False),
+            (CLOCK_WIRE, 0xb89530, 0xb89530, 0, False),
+            (CLOCK_CELL, 0xffb030, 0xffb030, 0, False),
+            (PIN, 0xff3050, 0xff3050, 0, False),
+        ])
 
     box = layout.top_cell().dbbox()
     scale = size / max(box.width(), box.height())
