@@ -45,3 +45,16 @@ final-top-eco1:
 	@mkdir -p $(TOP_ECO1_FINAL)
 	for kind in def gds v spef; do cp $(TOP_ECO1_RESULTS)/6_final.$$kind $(TOP_ECO1_FINAL)/mop_top.$$kind; done
 	cp $(TOP_FINAL)/scan_chains.tsv $(TOP_ECO1_FINAL)/scan_chains.tsv
+
+# Picture of ECO 1's top: the spare cells of both levels and the nets that
+# the ECO rerouted, over the dimmed layout
+TOP_ECO1_PICTURE ?= doc/images/mop_top_eco1.png
+.PHONY: picture-top-eco1
+picture-top-eco1:
+	@mkdir -p $(dir $(TOP_ECO1_PICTURE))
+	PICTURE_SPARES=1 PICTURE_NETS=$(TOP_ECO1)/nets.txt PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_ECO1_FINAL)/mop_top.def \
+	  PICTURE_BLOCKS="mop_part=$(PART_FINAL)/mop_part.def" PICTURE_OUT=$(abspath $(TOP_ECO1_PICTURE)) \
+	  timeout 300 $(TOP_PIN) python3 flow/common/picture.py > $(TOP_ECO1)/picture.log 2>&1 \
+	  || { tail -20 $(TOP_ECO1)/picture.log; exit 1; }
+	@grep "spare cells" $(TOP_ECO1)/picture.log
+	@ls -l $(TOP_ECO1_PICTURE)
