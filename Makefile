@@ -108,6 +108,7 @@ signoff-eco1-own:
 	$(MAKE) --no-print-directory test-bist-netlist BISTNET_NET=$(ECO1_FINAL)/mop_top.v BISTNET_OUT=$(ECO1_OUT)/bistnet
 	$(MAKE) --no-print-directory flat-top TOP_FLAT=$(ECO1_OUT)/flat TOP_FLAT_TOP=$(BUILD)/signoff/mop_top_eco1
 	$(MAKE) --no-print-directory wells-rule WELLS_RULE_LEVEL=mop_top_eco1 WELLS_RULE_TOP_DEF=$(ECO1_FINAL)/mop_top.def
+	$(MAKE) --no-print-directory well-taps WELL_TAPS_GDS=$(ECO1_FINAL)/mop_top.gds
 
 # The ECO's netlist against the base RTL must differ, at the changed bits of
 # the response register alone
