@@ -12,15 +12,22 @@ HANDOFF_WORK     = $(HANDOFF_DIR)/work
 # from the final layouts (LEVEL/layout/final.v, LEVEL/parasitics/CORNER.spef).
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
-# Routed database, GDS and the flow's last constraints of each level
+# Routed database, GDS, the flow's last constraints and the sign-off run of
+# each level. The released top is ECO 1's (HANDOFF_TOP=eco1); the base's
+# views are written beside it for comparison.
+HANDOFF_TOP ?= eco1
+HANDOFF_TOP_RESULTS = $(if $(filter eco1,$(HANDOFF_TOP)),$(TOP_ECO1_RESULTS),$(TOP_ECO_RESULTS))
+HANDOFF_TOP_FINAL   = $(if $(filter eco1,$(HANDOFF_TOP)),$(TOP_ECO1_FINAL),$(TOP_FINAL))
+HANDOFF_RUN_mop_part = mop_part
+HANDOFF_RUN_mop_top  = $(if $(filter eco1,$(HANDOFF_TOP)),mop_top_eco1,mop_top)
 HANDOFF_DATABASE_mop_part = $(PART_RESULTS)/6_final.odb
-HANDOFF_DATABASE_mop_top  = $(TOP_ECO_RESULTS)/6_final.odb
+HANDOFF_DATABASE_mop_top  = $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_GDS_mop_part      = $(PART_FINAL)/mop_part.gds
-HANDOFF_GDS_mop_top       = $(TOP_FINAL)/mop_top.gds
+HANDOFF_GDS_mop_top       = $(HANDOFF_TOP_FINAL)/mop_top.gds
 HANDOFF_DEF_mop_part      = $(PART_FINAL)/mop_part.def
-HANDOFF_DEF_mop_top       = $(TOP_FINAL)/mop_top.def
+HANDOFF_DEF_mop_top       = $(HANDOFF_TOP_FINAL)/mop_top.def
 HANDOFF_STAGE_SDC_mop_part = $(firstword $(wildcard $(PART_RESULTS)/6_final.sdc) $(PART_RESULTS)/6_1_fill.sdc)
-HANDOFF_STAGE_SDC_mop_top  = $(firstword $(wildcard $(TOP_ECO_RESULTS)/6_final.sdc) $(TOP_ECO_RESULTS)/6_1_fill.sdc)
+HANDOFF_STAGE_SDC_mop_top  = $(firstword $(wildcard $(HANDOFF_TOP_RESULTS)/6_final.sdc) $(HANDOFF_TOP_RESULTS)/6_1_fill.sdc)
 
 # Cell libraries of one corner in every threshold voltage, with the staging
 # macro; the top also takes the partition's new view
@@ -34,16 +41,18 @@ HANDOFF_CELL_LEFS_mop_top  = $(HANDOFF_CELL_LEFS_mop_part) $(HANDOFF_DIR)/mop_pa
 HANDOFF_CELL_LIBS          = $(ASAP7_LIB)/fakeram_256x128.lib
 
 HANDOFF_LEVEL ?= mop_part
-HANDOFF_OUT    = $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
+HANDOFF_OUT   ?= $(HANDOFF_DIR)/$(HANDOFF_LEVEL)
 HANDOFF_VIEW   = VIEW_DATABASE=$(HANDOFF_DATABASE_$(HANDOFF_LEVEL)) PLATFORM_DIR=$(ASAP7_DIR) \
   $(HANDOFF_RUN) $(PNR) -threads $(HANDOFF_THREADS) -no_init -exit flow/common/views.tcl
 
 .PHONY: handoff handoff-level handoff-check handoff-manifest
 
 handoff:
-	rm -rf $(HANDOFF_DIR)/mop_part $(HANDOFF_DIR)/mop_top $(HANDOFF_WORK) $(HANDOFF_DIR)/MANIFEST
+	rm -rf $(HANDOFF_DIR)/mop_part $(HANDOFF_DIR)/mop_top $(HANDOFF_DIR)/base $(HANDOFF_WORK) $(HANDOFF_DIR)/MANIFEST
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=mop_part
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=mop_top
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=mop_top HANDOFF_TOP=base HANDOFF_OUT=$(HANDOFF_DIR)/base/mop_top \
+	  HANDOFF_WORK=$(HANDOFF_DIR)/work/base
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-manifest
 
@@ -56,13 +65,13 @@ handoff-level:
 	@mkdir -p $(HANDOFF_OUT) $(HANDOFF_WORK)
 
 	cmp $(basename $(HANDOFF_DATABASE_$(HANDOFF_LEVEL))).def $(HANDOFF_DEF_$(HANDOFF_LEVEL))
-	grep -v '^# generated-by' $(HANDOFF_DEF_$(HANDOFF_LEVEL)) | cmp - $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)/layout/final.def \
+	grep -v '^# generated-by' $(HANDOFF_DEF_$(HANDOFF_LEVEL)) | cmp - $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(HANDOFF_LEVEL))/layout/final.def \
 	  || { echo "handoff: the sign-off run of $(HANDOFF_LEVEL) is not of its final layout"; exit 1; }
 
 	cp $(HANDOFF_GDS_$(HANDOFF_LEVEL)) $(HANDOFF_OUT)/$(HANDOFF_LEVEL).gds
-	cp $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)/layout/final.v $(HANDOFF_OUT)/$(HANDOFF_LEVEL).v
+	cp $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(HANDOFF_LEVEL))/layout/final.v $(HANDOFF_OUT)/$(HANDOFF_LEVEL).v
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_SIGNOFF)/$(HANDOFF_LEVEL)/parasitics/$$corner.spef $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$corner.spef || exit 1; \
+	  cp $(HANDOFF_SIGNOFF)/$(HANDOFF_RUN_$(HANDOFF_LEVEL))/parasitics/$$corner.spef $(HANDOFF_OUT)/$(HANDOFF_LEVEL)_$$corner.spef || exit 1; \
 	done
 
 	VIEW_KIND=lef VIEW_OUT=$(HANDOFF_OUT)/$(HANDOFF_LEVEL).lef $(HANDOFF_VIEW) \
@@ -113,11 +122,14 @@ handoff-manifest:
 	  echo "netlists and parasitics: the sign-off runs, $(HANDOFF_SIGNOFF)/LEVEL/layout/final.v and parasitics/CORNER.spef"; \
 	  echo "Liberty: one corner a session, from the flow's last SDC without set_driving_cell"; \
 	  echo "SDC: constraints/LEVEL/MODE.sdc as the timer holds it on the routed layout, sourcing nothing, its driving cell naming no library"; \
+	  echo "mop_top is ECO 1's top; base/mop_top holds the base's views, against which each top view is marked same or differs"; \
 	  echo; echo "bytes sha256 file"; } > $(HANDOFF_DIR)/MANIFEST.tmp; \
 	cd $(HANDOFF_DIR); \
-	for file in $$(find mop_part mop_top -type f | sort); do \
+	for file in $$(find mop_part mop_top base -type f | sort); do \
 	  size=$$(stat -c %s $$file); sum=$$(sha256sum $$file); \
-	  echo "$$size $${sum%% *} $$file" >> MANIFEST.tmp; \
+	  against=""; case $$file in mop_top/*) if cmp -s $$file base/$$file; then against=" same as base"; else against=" differs from base"; fi;; esac; \
+	  echo "$$size $${sum%% *} $$file$$against" >> MANIFEST.tmp; \
 	done; \
+	if grep -q "^[0-9]* [0-9a-f]* mop_top/mop_top.lef differs" MANIFEST.tmp; then echo "handoff: ECO 1's LEF differs from the base's"; exit 1; fi; \
 	mv MANIFEST.tmp MANIFEST
 	@sed -n '1,/^$$/p' $(HANDOFF_DIR)/MANIFEST
