@@ -378,8 +378,9 @@ def check(args):
     print("%-28s %14.2f %14.2f" % ("cell area, um2", numbers["area"], numbers["area"] - numbers["spare_area"]))
     print("%-28s %13.2f%% %13.2f%%" % ("utilization", numbers["utilization"], numbers["utilization_without"]))
     print("%-28s %14.3f %14.3f" % ("spare leakage at TT, nW", sum(known), 0.0))
-    if len(known) != len(present):
-        faults.append("leakage of %d of %d spares not found in the Liberty" % (len(present) - len(known), len(present)))
+    if len(known) != len(present) - len(used):
+        faults.append("leakage of %d of %d unused spares not found in the Liberty"
+                      % (len(present) - len(used) - len(known), len(present) - len(used)))
 
     if faults:
         print("spares: FAIL, %d faults, such as %s" % (len(faults), faults[0]))
