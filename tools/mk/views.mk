@@ -128,8 +128,21 @@ handoff-manifest:
 	for file in $$(find mop_part mop_top base -type f | sort); do \
 	  size=$$(stat -c %s $$file); sum=$$(sha256sum $$file); \
 	  against=""; case $$file in mop_top/*) if cmp -s $$file base/$$file; then against=" same as base"; else against=" differs from base"; fi;; esac; \
+	  if [ $$file = mop_top/mop_top.lef ] && [ "$$against" != " same as base" ]; then \
+	    python3 $(CURDIR)/scripts/lef_compare.py base/$$file $$file || { echo "handoff: ECO 1's LEF differs from the base's"; exit 1; }; \
+	    against=" same as base, pin order aside"; \
+	  fi; \
 	  echo "$$size $${sum%% *} $$file$$against" >> MANIFEST.tmp; \
 	done; \
-	if grep -q "^[0-9]* [0-9a-f]* mop_top/mop_top.lef differs" MANIFEST.tmp; then echo "handoff: ECO 1's LEF differs from the base's"; exit 1; fi; \
 	mv MANIFEST.tmp MANIFEST
 	@sed -n '1,/^$$/p' $(HANDOFF_DIR)/MANIFEST
+
+# The LEF comparison of the manifest must fail on a copy of ECO 1's LEF with
+# one supply rectangle taller
+.PHONY: handoff-lef-probe
+handoff-lef-probe:
+	@sed '0,/^\( *RECT  [0-9.]* [0-9.]* [0-9.]*\) \([0-9.]*\) ;/s//\1 9.999 ;/' $(HANDOFF_DIR)/mop_top/mop_top.lef > $(HANDOFF_WORK)/probe.lef
+	@! cmp -s $(HANDOFF_WORK)/probe.lef $(HANDOFF_DIR)/mop_top/mop_top.lef || { echo "handoff-lef-probe: the copy was not changed"; exit 1; }
+	@if python3 scripts/lef_compare.py $(HANDOFF_DIR)/base/mop_top/mop_top.lef $(HANDOFF_WORK)/probe.lef; then \
+	  echo "handoff-lef-probe: the comparison passed a changed LEF"; exit 1; fi
+	@echo "handoff-lef-probe: the comparison fails on a changed LEF, as it should"
