@@ -10,9 +10,12 @@ edge and the ring output and credits on the north edge. What the ports and
 registers do is specified in the Interface specification. This note collects
 what the chip team needs on top of that.
 
-The top is not signed off yet (see Known limits). Every figure below comes
-from release 1.5 (commit 42dc594: its ``make signoff`` and ``make handoff``,
-``doc/release-1.5.rst``) unless it names another run.
+The delivered top is revision ECO 1 of release 1.6: the base layers of the
+release's base top with a metal-only change of two register read values
+(Interface specification, APB interface and registers). It is not signed
+off yet (see Known limits). Every figure below comes from release 1.6 (its
+``make signoff`` and ``make handoff``, ``doc/release-1.6.rst``) unless it
+names another run.
 
 Pins
 ----
@@ -20,26 +23,26 @@ Pins
 All signal pins lie on M5 and M7, on two edges, within the spine's 75.816
 um (x = 131.382 to 207.198 um), 1 um clear of each partition. The south edge
 holds 1,041 pins and the north edge 526, 1,567 in all. The source is the
-routed top of release 1.5 (its final DEF, whose pins the LEF abstract of
-``make handoff`` repeats). The pin placement follows each layout, so the
+routed top of release 1.6 (its final DEF, whose pins the LEF abstract of
+``make handoff`` repeats; ECO 1 changes no pin). The pin placement follows each layout, so the
 x ranges move between releases; the edges and layers do not.
 
 =====  ==========================================  =====  ====================
 Edge   Ports                                       Pins   x (um)
 =====  ==========================================  =====  ====================
 South  ``scan_in[205:0]``, ``scan_out[205:0]``     412    132.4 to 206.1
-South  ``apb_*``                                   81     143.0 to 148.4
-South  ``presetn``                                 1      147.0
-South  ``lw_data[511:0]``                          512    148.7 to 192.4
-South  ``scan_clk``, ``pclk``, ``clk``             3      158.0 to 158.2
-South  ``test_mode``, ``scan_en``                  2      148.6, 148.6
-South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     144.1 to 192.7
+South  ``apb_*``                                   81     143.2 to 193.6
+South  ``presetn``                                 1      147.9
+South  ``lw_data[511:0]``                          512    147.9 to 191.3
+South  ``scan_clk``, ``pclk``, ``clk``             3      176.7 to 176.8
+South  ``test_mode``, ``scan_en``                  2      167.1, 177.0
+South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     144.9 to 191.4
        ``lw_slot``, ``lw_eow``, ``lw_prim``,
        ``lw_word``, ``rst_n``
-North  ``ro_data[511:0]``                          512    144.5 to 192.7
-North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     139.1 to 142.0
+North  ``ro_data[511:0]``                          512    143.4 to 193.4
+North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     139.2 to 142.0
        ``ro_last``, ``ro_credit``
-North  ``ro_valid``, ``ro_credit_ready``           2      142.9, 143.0
+North  ``ro_valid``, ``ro_credit_ready``           2      142.2, 142.4
 =====  ==========================================  =====  ====================
 
 The LEF gives every pin's exact shape. It blocks every metal layer, M1 to
@@ -52,22 +55,22 @@ Clocks
 Clock                     Period    Insertion        Insertion        Insertion
                                     at SS (ps)       at TT (ps)       at FF (ps)
 ========================  ========  ===============  ===============  ===============
-``clk``                   943 ps    290 to 452       234 to 362       202 to 318
-``pclk``                  10 ns     472 to 517       347 to 382       279 to 308
-``scan_clk``              10 ns     309 to 559       245 to 408       208 to 336
+``clk``                   943 ps    282 to 442       222 to 355       189 to 309
+``pclk``                  10 ns     393 to 426       292 to 317       236 to 257
+``scan_clk``              10 ns     289 to 467       226 to 370       191 to 320
 ========================  ========  ===============  ===============  ===============
 
 The mean arrival at the port registers, which the port budgets count from,
-is 418.3, 335.1 and 291.2 ps for ``clk``, 504.3, 372.0 and 299.1 ps for
-``pclk``, and 449.0, 352.9 and 302.7 ps for ``scan_clk`` (SS, TT, FF, from
-the top's sign-off run). Over all registers of both levels, the spine's
-mean is 420.0, 336.5 and 292.3 ps for ``clk``, with 68.7, 61.6 and 60.6 ps
-between the earliest and latest register (``make clock-latency``). The
+is 383.3, 302.2 and 259.4 ps for ``clk``, 419.5, 311.4 and 251.7 ps for
+``pclk``, and 398.5, 311.0 and 264.8 ps for ``scan_clk`` (SS, TT, FF, from
+the base top's sign-off run). Over all registers of both levels, the
+spine's mean is 385.2, 303.6 and 260.5 ps for ``clk``, with 63.6, 58.2 and
+58.6 ps between the earliest and latest register (``make clock-latency``). The
 shortest insertion belongs to the ring macros, whose clocks arrive about
 50 ps before their registers'. ``pclk``'s tree is delayed so that in test
 mode ``scan_clk`` reaches the APB registers with the core's, which puts
-``pclk`` itself about 85 ps after ``clk`` at SS. The views are those of
-``make handoff`` of release 1.5.
+``pclk``'s port registers about 36 ps after ``clk``'s at SS. The views are those of
+``make handoff`` of release 1.6.
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the APB bridge
 crosses between them inside the macro. ``scan_clk`` is used only with
@@ -149,16 +152,41 @@ of the hand-off modes.
 
 With a 0 ps minimum delay outside, every input port register needs hold
 cells inside the macro. The budget counts from the reference register's
-early clock arrival and the port register is captured on its late one, 5%
-apart over the whole tree with no common-path credit, plus the 8 ps hold
-uncertainty. The top carries 1,265 hold cells on its port inputs for this
-(1,118 of them on the lane-write inputs, 147 on the others; ``make
-hold-classes-top``), of its 1,422 in all. With 420 ps of insertion at SS the
-derate alone asks about 40 ps. A sender that held each input that long
-after the clock's mean arrival would spare most of them. This is a note on
+early clock arrival, and the port register captures on its own late one.
+The two are 5% apart each way over the whole tree with no common-path
+credit, and the 8 ps hold uncertainty comes on top. Of the top's 1,257 hold
+cells, 1,137 sit on chains that start at an input port or at its input
+buffer, 1,045 of them on the lane-write inputs (``make hold-classes-top``).
+
+A sender that held each input for the time below after the clock's mean
+arrival, as the budgets count it, would spare those cells. ``make
+sender-hold`` measures it on the hand-off views: it takes those chains out
+of the top's netlist, joins each chain's input net to the pins that it fed,
+and times hold in each mode at SS, TT and FF, one corner a session. The
+table gives each group's worst port at its worst corner. This is a note on
 where the cells come from, not a budget: the macro meets hold with 0 ps.
-The hold each port would need without its cells was measured at release
-1.1 and not again.
+
+=============  ==========  ==================  ======  ===========
+Ports          Mode        Worst port          Corner  Hold needed
+=============  ==========  ==================  ======  ===========
+``lw_*``       func, bist  ``lw_data[212]``    SS      62 ps
+``lw_*``       shift       ``lw_data[212]``    SS      80 ps
+``scan_in``    func, bist  ``scan_in[192]``    SS      66 ps
+``scan_in``    shift       ``scan_in[205]``    SS      103 ps
+``apb_*``      func, bist  ``apb_pwrite``      FF      11 ps
+``apb_*``      shift       ``apb_pwrite``      SS      53 ps
+``ro_credit``  all                                     0 ps
+=============  ==========  ==================  ======  ===========
+
+SS binds for the lane and scan inputs because the derate parts the two
+clock arrivals by a tenth of the insertion delay, while such a port's data
+path is only its input buffer. In shift every port counts from a register
+on the ``clk`` tree, and ``scan_in[205]`` is captured on the ``pclk`` tree,
+which ``scan_clk`` reaches later. The joined nets are timed without wire,
+so the figures are high by the wire's delay. The APB inputs keep 65 of
+their hold cells, which follow the request registers' enable logic rather
+than a port. Release 1.1's table, the last before this one, was measured
+without a script, and its figures are not comparable.
 
 Supply
 ------
@@ -177,10 +205,10 @@ each net, so any drop in the chip grid comes on top.
 =============  ==========  =========  ======================================
 Level          Limit       Drop       Run
 =============  ==========  =========  ======================================
-``mop_part``   1.0%        0.72%      sign-off of release 1.5
-                                      (VDD 0.31%, VSS 0.72%)
-``mop_top``    2.0%        1.55%      sign-off of release 1.5
-                                      (VDD 1.55%, VSS 1.50%)
+``mop_part``   1.0%        0.86%      sign-off of release 1.6
+                                      (VDD 0.37%, VSS 0.86%)
+``mop_top``    2.0%        1.66%      sign-off of release 1.6, base
+                                      top (VDD 1.66%, VSS 1.50%)
 =============  ==========  =========  ======================================
 
 Test
@@ -239,6 +267,10 @@ Address      Name             Type  Fields
 ``0x030``    ``BIST_SIG4``    RO    Signature of the ring engine
 ===========  ===============  ====  ==============================================
 
+In the delivered revision (ECO 1), ``STATUS[6]`` reads the same busy bit as
+``BIST_STATUS[0]``, so a driver that polls ``STATUS`` alone sees a run, and
+``ID`` reads 0x4D4F5002.
+
 A start goes as follows:
 
 1. Write 1 to ``BIST_CTRL``. All ``lw_ready`` bits fall.
@@ -264,7 +296,7 @@ Register                          Clean run
 ``BIST_SIG4``                     ``0x11762F11``
 ================================  ==============
 
-These values come from ``make test-bist`` (the clean run) of release 1.5,
+These values come from ``make test-bist`` (the clean run) of release 1.6,
 which finished after about 5,250 ns, and they follow from the signature rule with 1,280 reads for a partition and
 2,560 for the ring. After a run the SRAM contents are undefined and the ring
 is empty.

@@ -118,3 +118,19 @@ M4 to M6), ``eco1_status_read_n``, ``net5978``, ``spare_20_tie0``,
 ``u_regs._0101_``, ``u_regs._0107_``, ``u_regs._0122_`` and
 ``u_regs._0151_``. Every other net keeps its wiring on every layer. The
 probe sees the comparison fail on a moved M5 wire and on a moved cell.
+
+The unpatched testbench on ECO 1's netlists
+-------------------------------------------
+
+Run once on the release build, with ECO 1's configuration but the base's
+design file (so the base's testbench), ``--only gatesim``: 16 of 24 items
+passed. ``apb``, ``reset_core``, ``reset_apb`` and ``reset_both`` fail on
+both the patched synthesis and ECO 1's routed netlist, from every start,
+each at its first ``ID`` read, which returns 4d4f5002 where the base's
+testbench expects 4d4f5001::
+
+  fail final/test=apb: ... CHECK FAILED [118.800 ns, edge 126] ID: read 4d4f5002 from 000, expected 4d4f5001 (mask ffffffff)
+  fail final/test=reset_core: ... CHECK FAILED [408.800 ns, edge 434] access in the first cycle after rst_n: ID read 4d4f5002
+
+The other eight runs pass, since the base's testbench never reads
+``STATUS`` while BIST runs, where bit 6 differs.

@@ -64,3 +64,6 @@ spares-top-D,mop_top,6_final,55.6,,1.6,437,,14323,23295,spares.rst
 spares-part-T3,mop_part,6_final,73.0,0,,,,,33114,spares.rst
 spares-top-T3,mop_top,eco,32.3,0,7.3,1215,,,23754,spares.rst
 eco1-trial,mop_top,eco1,,,,,0,,,eco1.rst
+release-1.6-part,mop_part,6_final,79.0,0,6.0,,0,12294,33114,release-1.6.rst
+release-1.6-top,mop_top,6_final,54.3,0,9.1,1102,0,14371,23754,release-1.6.rst
+release-1.6-eco1,mop_top,eco1,54.3,0,9.1,,0,14371,23754,eco1.rst

@@ -11,28 +11,78 @@ BIST on all 24 SRAMs and full scan.
 
 ![Routed top mop_top](doc/images/mop_top.png)
 
-*The routed top of release 1.5 (commit 42dc594, 338.58 x 364.5 um): four
-partitions with their placement (blue) and clock trees (gold), the east pair
-mirrored, the eight ring SRAMs (green) in the 75.816 um spine, and the pin
-edges (red). In `doc/images/`, from the same run: `mop_part.png` (the routed
-partition), `mop_top_clock.png` (the top's clock tree alone: the
-partitions' trunk and the spine's tree) and `mop_top_congestion.png` (the
-top's first global route).*
+*The routed top of release 1.6 (338.58 x 364.5 um): four partitions with
+their placement (blue) and clock trees (gold), the east pair mirrored, the
+eight ring SRAMs (green) in the 75.816 um spine, and the pin edges (red).
+In `doc/images/`, from the same run: `mop_part.png` (the routed
+partition), `mop_top_clock.png` (the top's clock tree alone),
+`mop_top_congestion.png` (the top's first global route) and
+`mop_top_eco1.png` (the spare cells of both levels in yellow and ECO 1's 16
+rerouted nets in magenta, one of them crossing the ring).*
 
 ## Status
 
-**Release 1.5 is commit 42dc594.** Every figure below comes from one run of
-`make signoff` on a clean clone of that commit with an empty build folder
-(both layouts, the top's ECO, sign-off with `--record` at both levels, the
-project's own checks, tests and proofs: 22 of 22 steps passed in 77 min 55 s), the `--release` runs of
-both levels on that build, and `make handoff` from it, unless a figure
-names another run. The log excerpts are in `runs/release-1.5.rst` and the
-release notes in `doc/release-1.5.rst`; the layouts that led there are in
-`runs/clock-trunk.rst` and `runs/top-grt-lanes.rst`. Releases 1.4 (commit
-05a84d8, `doc/release-1.4.rst`), 1.3 (commit 2a811f1), 1.2 (commit
-8e772b3), 1.1 (commit 2cb77b7) and 1.0 (commit 56ede64) stay named; each
-rebuilds from its own commit with `make signoff`, against the limits of
-that commit. For this release none of them was built again.
+**Release 1.6 is commit 3f0f32f.** Every figure below comes from one run of
+`make signoff` on a clean clone with an empty build folder (both layouts
+with their spares, the top's ECO rounds, ECO 1 on the routed top, the
+sign-off command with `--record` at the partition, the base top and ECO 1's
+top, and the project's own checks, tests and proofs), the `--release` runs
+of the three configurations on that build, and `make handoff` from it,
+unless a figure names another run. The log excerpts are in
+`runs/release-1.6.rst` and the release notes in `doc/release-1.6.rst`; the
+spare layouts are in `runs/spares.rst` and ECO 1's runs in `runs/eco1.rst`.
+Releases 1.5 (commit 42dc594, `doc/release-1.5.rst`), 1.4 (commit
+05a84d8), 1.3 (commit 2a811f1), 1.2 (commit 8e772b3), 1.1 (commit
+2cb77b7) and 1.0 (commit 56ede64) stay named; each rebuilds from its own
+commit with `make signoff`, against the limits of that commit. For this
+release none of them was built again.
+
+The design is not signed off: both tops are SIGNOFF OPEN on the lvs wells
+`tool:` row alone (see Open items), and the partition gives SIGNOFF PASS.
+Closed in this release: the spares and ECO 1 with all their checks, the
+top's hold cells (1,257, under the listed 1,401) and its cell area (under
+release 1.3's). Open: the wells `tool:` row, the top's power against
+release 1.3's, and the top's global-route overflow. One step of the
+release's `make signoff`, `signoff-eco1-own`, failed on a fault of `make
+spares-top` with spares in use; it was fixed during the run, and the step's
+checks passed when run again on the same build (`runs/release-1.6.rst`).
+
+## Release 1.6
+
+| Configuration | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
+|---|---|---|
+| `mop_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed (lock and record included) |
+| `mop_top` (base) | SIGNOFF OPEN: 28 passed, lvs open | SIGNOFF FAIL: 29 passed, lvs failed (the same `tool:` row; nothing may be open under the release bars) |
+| `mop_top_eco1` (released top) | SIGNOFF OPEN: 29 passed (frozen included), lvs open | SIGNOFF FAIL: 30 passed, lvs failed (the same `tool:` row) |
+
+Release 1.6 puts spare cells into the base layers of both levels and makes
+the first change after the base layers, ECO 1, in metal on the routed top.
+ECO 1 makes `ID` read 0x4D4F5002 and `STATUS[6]` read BIST busy (Interface
+specification, APB interface and registers). The RTL, constraints,
+outline, partition pins and limits are release 1.5's; the ECO's RTL and
+testbench change is a patch in `eco/eco1/` that make applies to a copy.
+The plan's Spare cells and ECO sections were read by a reviewer with only
+the requirements and the plan, and the nine findings are R6-1 to R6-9 of
+`doc/design_review.rst`.
+
+- Spares: clusters of 14 tied cells (gates, a flip-flop and both ties) on a
+  40 um grid over the logic rows and at the control logic, 11 in a
+  partition (154 cells) and 24 in the spine (336 cells), placed by a layout
+  stage after global placement (`flow/common/spares.tcl`) and counted by
+  `make spares-part` and `make spares-top`. Without them the partition
+  holds 6,592.38 um2 of cells (51.92%) and the top 2,945.61 um2 (49.75%);
+  with them 6,608.41 (51.99%) and 2,980.60 (49.87%).
+- How an ECO is built and signed off: the patch in `eco/NAME/` is applied
+  to a copy (`make eco1-source`), its testbench runs there, the edit script
+  reconnects spares on the routed base and is proved equal to the patched
+  RTL before routing, the router routes only the changed nets with every
+  other net held (`make eco1-top`, `runs/eco1-route.rst`), `make
+  eco1-frozen` compares the layers, and `signoff/mop_top_eco1.toml` signs
+  it off with the top's limits, a `[frozen]` table and its own targets. All
+  of it runs in `make signoff`.
+- ECO 1 took 6 spare gates of two clusters and one tie, and rerouted 16
+  nets on M1 to M6 (its cone spans both lanes of the spine); no cell was
+  added, removed, moved or resized (`runs/eco1.rst`).
 
 ## Release 1.5
 
@@ -226,34 +276,35 @@ which leaves the synthesized netlist byte-identical.
 
 ## Targets and results
 
-Each figure names the run that made it. "Release run" is `make signoff` at
-commit 42dc594 (layout and sign-off both made there; `runs/release-1.5.rst`).
-The 1.4 figures are beside this release's in `doc/release-1.5.rst`, and the
-earlier ones in the release notes of 1.0 to 1.4. Timing figures rest on the
+Each figure names the run that made it. "Release run" is `make signoff` of
+release 1.6 (layout and sign-off both made there; `runs/release-1.6.rst`).
+The 1.5 figures are beside this release's in `doc/release-1.6.rst`, and the
+earlier ones in the release notes of 1.0 to 1.5. The top's figures are the
+base's and ECO 1's alike unless a row says otherwise. Timing figures rest on the
 kit's typical-only SRAM model, derated 10%, so they are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +94.4 ps, hold +5.5 ps in func, bist and shift | release run, partition sign-off |
-| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +76.0 ps at SS, hold +8.9 ps at FF, in func, bist and shift | release run, top sign-off (`runs/clock-trunk.rst` for how) |
+| Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +79.0 ps, hold +6.0 ps in func, bist and shift | release run, partition sign-off |
+| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +54.3 ps at SS, hold +9.1 ps at FF, in func, bist and shift, base and ECO 1 | release run, both top sign-off runs (`runs/spares.rst` for the ECO rounds) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
 | Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | release run: top sign-off and `make eco-top` |
-| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 15.6 / 13.7 / 16.7 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
-| Clock latency at the `clk` pin | (plan: at most 500 ps at SS) | spine's registers 420.0 / 336.5 / 292.3 ps after the pin at SS / TT / FF, all registers within 68.7 / 61.6 / 60.6 ps | release run: `make clock-latency` |
-| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve: func setup +60.0 ps at SS, hold +8.8 ps at FF; every loaded net annotated; every partition port group met (tightest: `u_part3`'s scan outputs, +60.0 ps of setup at SS; the drain data groups +94.9, +112.6, +129.8 and +163.5 ps) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
-| Utilization | partitions 52%, spine 50% | partition 51.8% (131.382 x 180 um), spine 50.0% (75.816 um wide), routed | `make check-part` and `make check-top` in the release run; `doc/plan.rst`, Floorplan |
+| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 27.4 / 21.6 / 18.5 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
+| Clock latency at the `clk` pin | (plan: at most 500 ps at SS) | spine's registers 385.2 / 303.6 / 260.5 ps after the pin at SS / TT / FF, all registers within 63.6 / 58.2 / 58.6 ps | release run: `make clock-latency` |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | base: met in all twelve, func setup +37.7 ps at SS, hold +7.3 ps at FF (shift); every loaded net annotated; every partition port group met. ECO 1: met in all twelve with the same worst figures, run on the release build after the fix to `make spares-top` (`runs/release-1.6.rst`) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
+| Utilization | partitions 52%, spine 50% | partition 51.99% with spares, 51.92% without (131.382 x 180 um); spine 49.87% with, 49.75% without (75.816 um wide), routed | `make check-part` and `make check-top` in the release run; `doc/plan.rst`, Floorplan |
 | Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
-| SLVT share | at most 35% | partition 3.1%, spine 13.8% | `make check-part` and `make check-top` in the release run |
-| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.55%, VSS 1.50%; partition VDD 0.31%, VSS 0.72% | release run, both sign-off runs |
+| SLVT share | at most 35% | partition 2.6%, spine 11.9% | `make check-part` and `make check-top` in the release run |
+| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.66%, VSS 1.50%; partition VDD 0.37%, VSS 0.86% | release run, both sign-off runs |
 | Scan chains with clock gating | at most 300 flops a chain | partition 48 of 244 or 245; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed, longest 266 | release run: `make scan-top` (`runs/top-scan-domains.rst`) |
 | BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | release run: `make test-bist` and `make test-bist-netlist`, 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (`runs/bist-netlist.rst`) |
 | Lane write to staging, every partition | at most 8 edges | 6 | release run: `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | release run: `make test-probe` |
 | Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` in both sign-off runs of the release run |
-| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 154,597: 32,646 a partition (359 hold cells, 1.1%), 24,013 spine (1,422 hold cells, 5.9%; 1,592 at 1.4) | release run: `make check-part`, `make check-top`, `make hold-classes`, `make hold-classes-top`; `doc/plan.rst`, Sizes |
+| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 156,210: 33,114 a partition (154 spares, 437 hold cells), 23,754 spine (336 spares, 1,257 hold cells, 5.3%; 1,422 at 1.5) | release run: `make check-part`, `make check-top`, `make hold-classes`, `make hold-classes-top`; `doc/plan.rst`, Sizes |
 | `die_area_um2` | partition at most 23,700, top at most 124,100 | 23,649 and 123,412 | release run, both sign-off runs |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); base top and ECO 1's top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
 
 ## Layout
 
@@ -267,7 +318,8 @@ kit's typical-only SRAM model, derated 10%, so they are estimates.
 | `constraints/` | SDC by level and mode (`func`, `bist`, `shift`, and `capture` at the top) |
 | `flow/` | Floorplan, pins, macros, power grid and stage hooks of each level |
 | `scripts/` | The project's own checks: floorplan, clock groups, flat timing, hand-off views |
-| `signoff/` | Sign-off configuration and the locked limits |
+| `eco/` | ECOs on the released base: each one's patch, edit script and notes (`eco/eco1/`) |
+| `signoff/` | Sign-off configurations (the partition, the base top and ECO 1's top) and the locked limits |
 | `runs/` | Run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -287,12 +339,12 @@ installed on the build machine. Murphi models need the Debian package
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: quick sign-off (lock, design, bench, mutants, coverage), the mutant proofs, the partition's flow through global placement with equivalence, the early sign-off and the floorplan check, and the top's synthesis and early sign-off. Prints `N passed, N failed`. |
-| `make signoff` | Both levels from a clean checkout to GDS (the top through its ECO stage), the sign-off command at each level, flat timing and the project's own tests (outside CI) |
+| `make signoff` | Both levels from a clean checkout to GDS (the top through its ECO rounds), ECO 1 on the routed top, the sign-off command at the partition, the base top and ECO 1's top, flat timing and the project's own tests (outside CI) |
 | `make eco-top` | ECO rounds on the routed top: extraction, every mode at SS, TT and FF, repair and incremental routing until all meet |
 | `make clocks-top` | The top's port register groups and clock domains at SS, TT and FF, and its hold cells by path class |
 | `make flat-top` | Flat timing of both levels on their sign-off netlists and parasitics |
 | `make clock-latency`, `make clock-latency-probe` | The `clk` latency by segment at SS, TT and FF on the same netlists and parasitics, and the script failing on a bad input |
-| `make handoff` | The hand-off views of both levels into `build/handoff`, with a manifest and `scripts/check_views.py` |
+| `make handoff` | The hand-off views of the partition and of ECO 1's top into `build/handoff`, the base top's beside them for comparison, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
 | `make proofs`, `make proofs-probe` | The proofs that mutants 23, 108 and 98 change no port under legal inputs, with cover tasks; and each proof's check failing on a variant that a legal input distinguishes (`runs/mutant-proofs.rst`) |
 | `make proofs-lane15`, `make proofs-bist-rule`, `make proofs-vbase` | The proofs that no port reads lane 15 of the 1.2 partial rows, that the spine keeps the partition's BIST rule, and that no partition port reads `dr_vbase` outside a grant, each with its probe (`runs/mutant-proofs.rst`, `runs/formal-bist-vbase.rst`) |
@@ -302,6 +354,13 @@ installed on the build machine. Murphi models need the Debian package
 | `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make spares-part`, `make spares-top` | The spare cell clusters of each routed level by kind, their ties, loads and clocks, and the figures with and without them; `make spares-part-probe` and `make spares-top-probe` see the check fail on a DEF with one spare removed or untied |
+| `make eco1-source`, `make bench-eco1`, `make synth-top-eco1` | ECO 1's patched copy of the sources (`eco/eco1/eco1.patch`), its testbench runs, and its synthesis |
+| `make eco1-top`, `make eco1-frozen`, `make eco1-frozen-probe` | ECO 1 on the routed base top: the spare edits, the equivalence proof before routing, the route of the changed nets with every other net held, and the layer comparison with its probe |
+| `make eqcheck-top-eco1`, `make eco1-base-differs` | A top netlist against the patched or the base RTL; the ECO's netlist must differ from the base RTL at the changed response bits alone |
+| `make signoff-eco1-layout`, `make signoff-eco1`, `make signoff-eco1-own` | The ECO's steps of `make signoff`: its layout, its sign-off configuration, and the project's checks on its netlist |
+| `make picture-top-eco1` | The spares of both levels and ECO 1's rerouted nets |
+| `make wells-rule`, `make wells-rule-probe` | The lvs wells rule counted on the layouts against the sign-off report, and the count failing with no shared master |
+| `make sender-hold`, `make sender-hold-probe` | The hold that a sender must give each input port group to spare the port-input hold cells, on the hand-off views, and the script failing on a bad SDC and a bad netlist |
 | `make model` | The Murphi models (outside CI) |
 | `make flow-part`, `make flow-top` | Layout of the partition and the top |
 | `make well-taps`, `make well-taps-probe` | The per-well tap count on the top's merged GDS, and its check on two GDS copies with one n-well's taps removed |
@@ -312,36 +371,32 @@ installed on the build machine. Murphi models need the Debian package
 The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
-- `mop_top:lvs:wells` is a `tool:` row, read again with the sign-off
-  command at version 1.6d for this release: 1,248 partition n-wells without
-  a tap (1,200 at 1.4, and still 1,200 when the 1.4 layout was read again
-  with the same version). Cut down to one n-well, the partition passes drc
-  and lvs at its own level and fails in a small top with nothing touching
-  it. With its taps given the top's own tap master (L in place of R, the
-  same shapes but for the threshold marker) the same well passes. A
+- `mop_top:lvs:wells` and `mop_top_eco1:lvs:wells` are `tool:` rows, read
+  with the sign-off command at version 1.6d: 1,248 partition n-wells
+  without a tap on the base top and on ECO 1's (1,248 at 1.5, 1,200 at
+  1.4). Cut down to one n-well, the partition passes drc and lvs at its own
+  level and fails in a small top with nothing touching it, and passes with
+  its taps given the top's own tap master (`runs/wells-cut.rst`). A
   partition n-well fails exactly when it holds a logic cell of a master that
-  the top also places (`runs/wells-cut.rst`, `scripts/wells_cut.sh`), and a
-  small block of nine logic cells follows the same rule well for well
-  (`scripts/wells_case.sh`). The design is not changed for it. The
-  project's own per-well tap count on the top's merged GDS stands in (`make
-  well-taps`, in `make signoff`): 2,630 n-wells with 2 to 9 taps each. It is
-  seen to fail on a GDS with one n-well's taps removed (`make
-  well-taps-probe`).
-- `top-hold-cells` (missed): 1,422 hold cells against at most 1,401 (1,592
-  at 1.4), 1,118 of them on the lane inputs, whose budget counts from the
-  port registers' mean arrival, early by the 5% derate, while their
-  registers capture late by as much (`doc/release-1.5.rst`, Top hold cells
-  by class).
-- `top-area-power` (missed): 3,026.59 um2 and 187.69 mW against 1.3's
-  3,012.59 um2 and 187.11 mW (1.4: 3,017.39 and 187.72).
+  the top also places: `make wells-rule` counts that rule on the release
+  layouts and gets the check's 1,248 (312 a copy) on both tops, and is seen
+  to fail with no shared master (`make wells-rule-probe`). The design is not
+  changed for it. The project's own per-well tap count on the tops' merged
+  GDS stands in (`make well-taps`): 2,630 n-wells with 2 to 9 taps each,
+  seen to fail on a GDS with one n-well's taps removed.
+- `top-area-power` (missed): the top's power is 187.53 mW against release
+  1.3's 187.11 mW (1.5: 187.69 mW); its cell area, 2,980.60 um2 with the
+  spares and 2,945.61 without, now meets 1.3's 3,012.59.
 - `top-grt-overflow` (missed): the top's global route before detailed
-  routing leaves 713 tracks over the adjusted capacity, all with free
-  tracks (1,648 at 1.4), mostly M6 at the ring columns' edges; detailed
-  routing ends clean. A lower M6 reserve at global route left 24 tracks but
-  hold at FF at +1.5 ps after three ECO rounds (`runs/top-grt-lanes.rst`).
-- The partition's hold at FF is +5.5 ps (+12.3 at 1.4), met, and the
-  staging macros' early clock inside it shrank with its faster tree; the
-  hold into the macros passes at sign-off (`runs/clock-trunk.rst`).
+  routing leaves 1,102 tracks over the adjusted capacity, all with free
+  tracks (713 at 1.5), mostly M6 at the east ring column's edge; detailed
+  routing ends clean (`runs/spares.rst`, `runs/top-grt-lanes.rst`).
+- ECO 1's cone spans both lanes of the spine, so it opens M5 and M6 as
+  well as M1 to M4 (`doc/plan.rst`, ECO 1); its edit script names the base's
+  cells and stops on any other base.
+- The partition's hold at FF is +6.0 ps, met; the staging macros' early
+  clock inside it shrank with the faster tree of 1.5, and the hold into the
+  macros passes at sign-off (`runs/clock-trunk.rst`).
 - Mutant survivors of the release draw: partition 23 and 110 and top 98
   survive in the sign-off command's count and are proved unobservable under
   legal inputs (`make proofs`, `runs/mutant-proofs.rst`). The partition's
