@@ -382,7 +382,9 @@ Reset                    Effect
                          BIST state and signatures. ``lw_ready``, ``ro_valid``
                          and ``ro_credit_ready`` are low from the assertion.
                          The APB side is not reset: an access waits until the
-                         core leaves reset, then completes.
+                         core leaves reset, then completes. An access that the
+                         core had done before the assertion is not done again,
+                         and a read returns that access's value.
 ``presetn`` alone        Clears the APB side of the bridge. ``apb_pready`` is
                          low from the assertion. An access in flight is
                          abandoned; if its request had already reached the

@@ -365,7 +365,11 @@ Clock         Period    Drives
 ``clk`` and ``pclk`` are asynchronous. The APB bridge crosses with a
 four-phase request and acknowledge through two-flop synchronizers, with the
 address and write data held stable in ``pclk`` registers while the request is
-high. In test mode a clock mux at the top selects ``scan_clk`` for both the
+high, and the response held in ``clk`` registers from the acknowledge until
+the request falls. A core reset keeps an acknowledge whose request is still
+high, because the APB side may already have taken it. The core then does not
+run the access a second time after the reset, and the response stays still
+until the APB side has loaded it. In test mode a clock mux at the top selects ``scan_clk`` for both the
 core and the APB roots. Every SRAM clock pin is fed about 50 ps ahead of the
 registers that drive its inputs, which covers the macro's 50 ps hold with few
 delay cells.

@@ -77,11 +77,13 @@ module mop_regs
     .q     (request_sync)
   );
 
-  // Handshake
+  // Handshake. A core reset keeps an acknowledge while its request is still
+  // high: the APB side may already have taken it, and the access must not be
+  // done a second time, or its response change, once the reset ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      acknowledge <= 1'b0;
+      acknowledge <= acknowledge & request_sync;
     end else begin
       pending <= request_sync & ~acknowledge & ~pending;
       if (pending) begin

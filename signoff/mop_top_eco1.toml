@@ -80,7 +80,7 @@ reason = "held in pclk registers while the request is high; the core takes them 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_error", "u_regs.response_data"]
-reason = "held in clk registers while the acknowledge is high; the APB side takes them after the synchronized acknowledge"
+reason = "held in clk registers from the acknowledge until the request falls, a core reset included, since the reset keeps an acknowledge whose request is still high; the APB side takes them after the synchronized acknowledge"
 
 # Resets: each asserted asynchronously and released through its domain's synchronizer
 [[crossing]]

@@ -67,8 +67,10 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # No hold check on the pclk to clk crossing, bounded above.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The acknowledge and the held read data cross back into pclk the same way,
-# also within one core period.
+# The acknowledge and the read data cross back into pclk the same way, also
+# within one core period. The response stays still from the acknowledge
+# until the request falls, since a core reset keeps an acknowledge whose
+# request is still high and the access is not run again.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check on the clk to pclk crossing, bounded above.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -9,7 +9,7 @@
  
    // Word addresses
    localparam logic [9:0] ADDR_ID = 10'h000;
-@@ -118,7 +118,7 @@
+@@ -120,7 +120,7 @@
      read_value = '0;
      case (word_addr)
        ADDR_ID: read_value = DESIGN_ID;
