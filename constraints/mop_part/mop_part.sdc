@@ -42,9 +42,10 @@ switch $mop_part_mode {
     set_case_analysis 0 [get_ports scan_en]
   }
   shift {
-    # Scan shift: test mode on and every scan flop shifting
+    # Scan shift and capture: test mode on, and scan_en left free so that its
+    # port budget holds on the paths to the scan selects, the clock gates'
+    # test enables and the SRAM disables
     set_case_analysis 1 [get_ports test_mode]
-    set_case_analysis 1 [get_ports scan_en]
   }
 }
 

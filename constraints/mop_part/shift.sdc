@@ -1,3 +1,3 @@
-# Partition, scan shift
+# Partition, scan shift and capture
 set mop_part_mode shift
 source constraints/mop_part/mop_part.sdc

@@ -5,9 +5,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Shift: the test clock reaches both clock roots through their muxes, and
-# every scan flop takes its scan input
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# Shift and capture: the test clock reaches both clock roots through their
+# muxes. scan_en is left free, so that its paths to the scan selects, the
+# clock gates' test enables and the SRAM disables are timed as a test input,
+# and the capture paths with it.
+set_case_analysis 1 [get_ports test_mode]
 # The functional clocks are held low during shift
 set_case_analysis 0 [get_ports {clk pclk}]
 
