@@ -50,7 +50,7 @@ bench-eco1: $(ECO1_STAMP)
 
 # Synthesis of the patched top, as synth-top does the base
 ECO1_TOP := build/top_eco1
-ECO1_TOP_RTL = $(addprefix $(ECO1_SOURCE)/,$(TOP_RTL))
+ECO1_TOP_RTL = $(addprefix $(ECO1_SOURCE)/,$(TOP_BASE_RTL))
 
 .PHONY: synth-top-eco1
 synth-top-eco1: $(ECO1_TOP)/synth/mop_top.v
@@ -74,7 +74,7 @@ $(ECO1_TOP)/synth/mop_top.v: $(ECO1_STAMP) $(wildcard constraints/mop_top/*.sdc)
 ECO1_SYNTH_NET := $(ECO1_TOP)/synth/mop_top.v
 ECO1_NET ?= $(ECO1_SYNTH_NET)
 ECO1_REF ?= patched
-ECO1_REF_RTL = $(if $(filter base,$(ECO1_REF)),$(TOP_RTL),$(ECO1_TOP_RTL))
+ECO1_REF_RTL = $(if $(filter base,$(ECO1_REF)),$(TOP_BASE_RTL),$(ECO1_TOP_RTL))
 ECO1_HINT_SYNTH = $(if $(filter base,$(ECO1_REF)),synth-top,synth-top-eco1)
 ECO1_HINTS ?= $(if $(filter base,$(ECO1_REF)),$(TOP_BUILD),$(ECO1_TOP))/synth/stages
 ECO1_EQUIV ?= $(abspath $(shell realpath -m $(ECO1_TOP)))/eqcheck/$(ECO1_REF)_$(notdir $(basename $(ECO1_NET)))

@@ -14,8 +14,11 @@ TOP_LOGS := $(TOP_ORFS)/logs/asap7/mop_top/base
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # Spine RTL: every source but the partition's own units, which the
-# partition's Liberty view stands for
-TOP_RTL ?= rtl/mop_pkg.sv $(filter-out rtl/mop_pkg.sv rtl/mop_part.sv $(PART_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+# partition's Liberty view stands for. The top is built from the copy with
+# ECO 1's patch (eco/eco1/eco1.patch), whose stamp changes only with the
+# content of the patch and the sources.
+TOP_BASE_RTL ?= rtl/mop_pkg.sv $(filter-out rtl/mop_pkg.sv rtl/mop_part.sv $(PART_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+TOP_RTL ?= $(addprefix $(ECO1_SOURCE)/,$(TOP_BASE_RTL))
 PART_ONLY_RTL ?= rtl/mop_part_input.sv rtl/mop_prefix.sv rtl/mop_pack.sv rtl/mop_rotate.sv \
   rtl/mop_assembler.sv rtl/mop_staging.sv rtl/mop_drain.sv rtl/mop_rebase.sv
 
@@ -32,7 +35,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 synth-top: $(TOP_BUILD)/synth/mop_top.v
 
-$(TOP_BUILD)/synth/mop_top.v: $(TOP_RTL) $(wildcard constraints/mop_top/*.sdc) tools/synth.tcl
+$(TOP_BUILD)/synth/mop_top.v: $(ECO1_STAMP) $(wildcard constraints/mop_top/*.sdc) tools/synth.tcl
 	@mkdir -p $(TOP_BUILD)/synth
 	printf '%s\n' $(TOP_RTL) > $(TOP_BUILD)/synth/files.txt
 	$(TOP_PIN) $(SYNTH) tools/synth.tcl -top mop_top -files $(TOP_BUILD)/synth/files.txt \

@@ -13,9 +13,9 @@ HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 
 # Routed database, GDS, the flow's last constraints and the sign-off run of
-# each level. The released top is ECO 1's (HANDOFF_TOP=eco1); the base's
-# views are written beside it for comparison.
-HANDOFF_TOP ?= eco1
+# each level. HANDOFF_TOP=eco1 takes the top of ECO 1's metal change, which
+# runs on release 1.6's base alone (README, ECO 1).
+HANDOFF_TOP ?= base
 HANDOFF_TOP_RESULTS = $(if $(filter eco1,$(HANDOFF_TOP)),$(TOP_ECO1_RESULTS),$(TOP_ECO_RESULTS))
 HANDOFF_TOP_FINAL   = $(if $(filter eco1,$(HANDOFF_TOP)),$(TOP_ECO1_FINAL),$(TOP_FINAL))
 HANDOFF_RUN_mop_part = mop_part
@@ -51,8 +51,6 @@ handoff:
 	rm -rf $(HANDOFF_DIR)/mop_part $(HANDOFF_DIR)/mop_top $(HANDOFF_DIR)/base $(HANDOFF_WORK) $(HANDOFF_DIR)/MANIFEST
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=mop_part
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=mop_top
-	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=mop_top HANDOFF_TOP=base HANDOFF_OUT=$(HANDOFF_DIR)/base/mop_top \
-	  HANDOFF_WORK=$(HANDOFF_DIR)/work/base
 	$(MAKE) --no-print-directory handoff-check
 	$(MAKE) --no-print-directory handoff-manifest
 
@@ -122,27 +120,21 @@ handoff-manifest:
 	  echo "netlists and parasitics: the sign-off runs, $(HANDOFF_SIGNOFF)/LEVEL/layout/final.v and parasitics/CORNER.spef"; \
 	  echo "Liberty: one corner a session, from the flow's last SDC without set_driving_cell"; \
 	  echo "SDC: constraints/LEVEL/MODE.sdc as the timer holds it on the routed layout, sourcing nothing, its driving cell naming no library"; \
-	  echo "mop_top is ECO 1's top; base/mop_top holds the base's views, against which each top view is marked same or differs"; \
 	  echo; echo "bytes sha256 file"; } > $(HANDOFF_DIR)/MANIFEST.tmp; \
 	cd $(HANDOFF_DIR); \
-	for file in $$(find mop_part mop_top base -type f | sort); do \
+	for file in $$(find mop_part mop_top -type f | sort); do \
 	  size=$$(stat -c %s $$file); sum=$$(sha256sum $$file); \
-	  against=""; case $$file in mop_top/*) if cmp -s $$file base/$$file; then against=" same as base"; else against=" differs from base"; fi;; esac; \
-	  if [ $$file = mop_top/mop_top.lef ] && [ "$$against" != " same as base" ]; then \
-	    python3 $(CURDIR)/scripts/lef_compare.py base/$$file $$file || { echo "handoff: ECO 1's LEF differs from the base's"; exit 1; }; \
-	    against=" same as base, pin order aside"; \
-	  fi; \
-	  echo "$$size $${sum%% *} $$file$$against" >> MANIFEST.tmp; \
+	  echo "$$size $${sum%% *} $$file" >> MANIFEST.tmp; \
 	done; \
 	mv MANIFEST.tmp MANIFEST
 	@sed -n '1,/^$$/p' $(HANDOFF_DIR)/MANIFEST
 
-# The LEF comparison of the manifest must fail on a copy of ECO 1's LEF with
-# one supply rectangle taller
+# The LEF comparison (scripts/lef_compare.py) must fail on a copy of the
+# top's LEF with one supply rectangle taller
 .PHONY: handoff-lef-probe
 handoff-lef-probe:
 	@sed '0,/^\( *RECT  [0-9.]* [0-9.]* [0-9.]*\) \([0-9.]*\) ;/s//\1 9.999 ;/' $(HANDOFF_DIR)/mop_top/mop_top.lef > $(HANDOFF_WORK)/probe.lef
 	@! cmp -s $(HANDOFF_WORK)/probe.lef $(HANDOFF_DIR)/mop_top/mop_top.lef || { echo "handoff-lef-probe: the copy was not changed"; exit 1; }
-	@if python3 scripts/lef_compare.py $(HANDOFF_DIR)/base/mop_top/mop_top.lef $(HANDOFF_WORK)/probe.lef; then \
+	@if python3 scripts/lef_compare.py $(HANDOFF_DIR)/mop_top/mop_top.lef $(HANDOFF_WORK)/probe.lef; then \
 	  echo "handoff-lef-probe: the comparison passed a changed LEF"; exit 1; fi
 	@echo "handoff-lef-probe: the comparison fails on a changed LEF, as it should"
