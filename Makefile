@@ -20,6 +20,7 @@ SIGNOFF_QUICK ?= lock,design,bench,mutants,coverage
 
 .PHONY: signoff-quick
 signoff-quick:
+	$(MAKE) --no-print-directory eco1-source
 	signoff run signoff/mop_top.toml --only $(SIGNOFF_QUICK) --out $(BUILD)/signoff/quick
 
 # The top in CI: the partition's views from its global placement, then the
@@ -30,14 +31,8 @@ ci-top:
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory early-top
 
-# ECO 1 in CI: the patched copy, and its design and bench checks
-.PHONY: ci-eco1
-ci-eco1:
-	$(MAKE) --no-print-directory eco1-source
-	signoff run signoff/mop_top_eco1.toml --only design,bench --out $(BUILD)/signoff/eco1_quick
-
 # Continuous integration: every step runs, and the summary line counts them.
-CI_STEPS := signoff-quick proofs ci-part ci-top ci-eco1
+CI_STEPS := signoff-quick proofs ci-part ci-top
 
 .PHONY: ci
 ci:
@@ -56,8 +51,7 @@ ci:
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
   signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe wells-rule wells-rule-probe flat-top clock-latency clock-latency-probe port-budgets \
-  signoff-eco1-layout signoff-eco1 signoff-eco1-own \
-  test-bist test-bist-netlist test-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
+  test-bist test-bist-netlist test-probe test-bridge test-bridge-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:
@@ -85,10 +79,12 @@ signoff-top-own:
 	$(MAKE) --no-print-directory scan-top reset-top
 	$(MAKE) --no-print-directory spares-top spares-top-probe
 
-# ECO 1 on the routed base top (eco/eco1, doc/plan.rst, ECO): the patched
-# copy and its bench, its synthesis, the metal-only change with its proof
-# before routing, the frozen layers, then the sign-off configuration of its
-# own and the project's checks on its netlist
+# ECO 1 as a metal-only change on release 1.6's routed base top (eco/eco1,
+# doc/plan.rst, ECO): the patched copy and its bench, its synthesis, the
+# change with its proof before routing, the frozen layers, then the sign-off
+# configuration of its own and the project's checks on its netlist. The edits
+# name that base's cells, so these targets run at the commit that the README
+# names, and make signoff leaves them out.
 ECO1_FINAL = $(BUILD)/top_eco1/final
 ECO1_OUT = $(BUILD)/top_eco1
 .PHONY: signoff-eco1-layout signoff-eco1 signoff-eco1-own eco1-base-differs

@@ -1,5 +1,7 @@
 include = "signoff/mop_top.limits.toml"
-design = "designs/mop_top.json"
+# The top is built from the sources with ECO 1's patch applied
+# (eco/eco1/eco1.patch, doc/plan.rst, ECO 1), and its bench is the patched one.
+design = "designs/mop_top_eco1.json"
 patience = 4
 
 [files]
@@ -55,7 +57,7 @@ reason = "held in pclk registers while the request is high; the core takes them 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.response_error", "u_regs.response_data"]
-reason = "held in clk registers while the acknowledge is high; the APB side takes them after the synchronized acknowledge"
+reason = "held in clk registers from the acknowledge until the request falls, a core reset included, since the reset keeps an acknowledge whose request is still high; the APB side takes them after the synchronized acknowledge"
 
 # Resets: each asserted asynchronously and released through its domain's synchronizer
 [[crossing]]
