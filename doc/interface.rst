@@ -205,9 +205,10 @@ ignored.
 
 The credit count starts at 0. At each edge it gains 1 for a credit sampled on
 ``ro_credit`` (registered at the north edge, so counted one edge after it is
-sampled) and loses 1 for each row that leaves. A credit arriving in the same
-cycle as a row leaves is counted, and the count is unchanged. The count
-saturates at 1023, and a credit beyond it sets ``ERROR.credit_overflow``.
+sampled) and loses 1 for each row that leaves, at the edge that raises its
+``ro_valid``. A credit arriving in the same cycle as a row leaves is counted,
+and the count is unchanged. The count saturates at 1023, and a credit beyond
+it sets ``ERROR.credit_overflow``.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~

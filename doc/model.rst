@@ -50,10 +50,10 @@ registers as they were before the edge. The allocator grants at edge G. The
 granted rows enter a delay line that reaches the ring write at G+7, which
 must be the write phase of the row's half, and a row is read at the earliest
 one edge later in the opposite phase and sits in the ``ro_*`` register at
-G+9. The free-row count is read at the grant and written when rows leave.
-The descriptor queue is pushed at the grant and popped when the last row of
-its workgroup leaves. The credit counter adds ``ro_credit`` one edge after
-its input register samples it. The stalls are those of the plan and no
+G+9. The free-row count is read at the grant and written when rows are
+read. The descriptor queue is pushed at the grant and popped when the last
+row of its workgroup is read. The credit counter adds ``ro_credit`` one edge
+after its input register samples it. The stalls are those of the plan and no
 others: the turn, free rows, a full descriptor queue, the drain bus (the
 next grant comes no sooner than R edges after one of R rows, so that its
 first row follows the previous last row) and the write phase. There are no
@@ -158,11 +158,15 @@ and a pop in one edge are all reached.
 Decisions
 ---------
 
-Building the pipeline model needed these choices, which the RTL must follow:
+Building the pipeline model needed these choices. The edges given are those
+of the RTL.
 
-- A row leaves at the ring read (edge 8 after its grant at the earliest). In
-  that edge it spends its credit, frees its ring row and, if it is its
-  workgroup's last, pops the descriptor.
+- A row is read from the ring at edge 8 after its grant at the earliest. The
+  read of a workgroup's last row pops its descriptor in that edge. The row
+  leaves at the next edge, which raises its ``ro_valid``, lowers the credit
+  count and frees its ring row. The pipeline model merges the ring read and
+  the ``ro_valid`` edge for the credit and the ring row, so it leaves out the
+  one edge in which a row that has been read still holds both.
 - The free-row count is read before the edge. When a grant of R rows and a
   leaving row meet, the count becomes ``free - R + 1``, and the grant does not
   see the row that leaves in its own edge.
