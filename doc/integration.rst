@@ -60,6 +60,10 @@ Clock                     Period    Insertion        Insertion        Insertion
 ``scan_clk``              10 ns     289 to 467       226 to 370       191 to 320
 ========================  ========  ===============  ===============  ===============
 
+Either clock may run slower than rated, at any ratio to the other. The
+8-cycle bound on an APB access (Interface specification, APB interface and
+registers) holds at the rated clocks.
+
 The mean arrival at the port registers, which the port budgets count from,
 is 383.3, 302.2 and 259.4 ps for ``clk``, 419.5, 311.4 and 251.7 ps for
 ``pclk``, and 398.5, 311.0 and 264.8 ps for ``scan_clk`` (SS, TT, FF, from
@@ -95,10 +99,11 @@ Reset          Minimum length                              Clock that runs
 ``presetn``    4 ``pclk`` cycles
 =============  ==========================================  ==================
 
-At power-up both resets are asserted together, and ``rst_n`` must rise no
-earlier than ``presetn`` (Interface specification, Reset). Released the other
-way, the core can sample the APB request register before it is cleared and
-take an access that no master made. After ``rst_n`` rises, ``lw_ready`` first
+Whenever both resets are asserted together, at power-up or later, ``rst_n``
+must rise no earlier than ``presetn`` (Interface specification, Reset).
+``presetn`` acts only after its two-stage synchronizer, so a core released
+first can still carry out an access that ``presetn`` abandoned, such as a
+BIST start or an ``ERROR`` clear. After ``rst_n`` rises, ``lw_ready`` first
 reads high at edge 6 or 7 of ``clk``, and a beat presented then is accepted.
 An APB access may start at the ``pclk`` edge after ``presetn`` rises.
 

@@ -12,7 +12,8 @@ registers of both levels, fully enough to verify the design from. The plan
 All core-domain behaviour is given in edges of ``clk``. Edge 0 of a beat is the
 rising edge of ``clk`` at which the beat is accepted at the south edge. An
 accepted beat is one with ``lw_valid`` high and ``lw_ready[lw_slot]`` high at
-that edge.
+that edge. An output changes at the edge that sets its register and is first
+sampled at the next edge.
 
 Data formats
 ------------
@@ -398,19 +399,21 @@ credits once ``ro_credit_ready`` is high.
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles, and ``presetn``
 low for at least 4 ``pclk`` cycles. During ``rst_n``, ``clk`` must run.
+Outside ``rst_n``, ``clk`` may stop at any time. An APB access then waits
+until it runs again.
 
-At power-up both resets are low and every flip-flop holds an unknown value.
-``rst_n`` must then rise no earlier than ``presetn``. Released first, the core
-would sample the APB side's request register before ``presetn`` has cleared
-it, and could take a register access (a BIST start, for example) that no
-master made. A four-state simulation of the top netlist showed ``lw_ready``
-unknown after that order.
+Whenever both resets are asserted together, at power-up or later, ``rst_n``
+must rise no earlier than ``presetn``. The APB side's reset acts only after
+its two-stage synchronizer, so a core released first can still find the
+request of an access that ``presetn`` abandoned (at power-up, an unknown one)
+and carry it out, a BIST start or an ``ERROR`` clear for example. A
+four-state simulation of the top netlist showed ``lw_ready`` unknown after
+that order at power-up.
 
-Count as edge 1 the first rising edge of ``clk`` after ``rst_n`` rises. The
-first beat can be accepted at edge 6 or 7 (the synchronizer resolves within
-one edge), when ``lw_ready`` first reads high, and ``ro_credit_ready`` rises
-at the same edge. A beat presented in that first
-cycle is accepted. After ``presetn`` rises, an access may start at the next
+Count as edge 1 the first rising edge of ``clk`` after ``rst_n`` rises.
+``lw_ready`` and ``ro_credit_ready`` first read high at edge 6 or 7 (the
+synchronizer resolves within one edge), and a beat presented then is
+accepted. After ``presetn`` rises, an access may start at the next
 ``pclk`` edge.
 
 Scan and test
