@@ -283,7 +283,9 @@ A start goes as follows:
 3. If a slot still holds a workgroup, a grant is in progress or the ring is
    not empty, the start is refused. ``BIST_STATUS`` reads ``0x4``
    (refused) and ``lw_ready`` returns. No row is lost or changed. A request
-   while BIST runs is refused the same way.
+   during the wait or the run sets only ``refused``. During a run
+   ``BIST_STATUS`` then reads ``0x5`` (busy and refused), and ``0xE`` once a
+   clean run ends.
 4. Otherwise all five engines start and ``busy`` rises. ``lw_ready`` stays
    low until the last engine finishes. Then ``busy`` falls, ``done`` rises,
    and ``pass`` is set if no macro failed.

@@ -109,6 +109,8 @@ Vertex beat with ``lw_word`` 15        Lanes dropped. The beat's ``lw_eow``
                                        still ends the workgroup.
 A word ``w`` written with a lane       Rows are drained as ``nv`` gives. Lanes
 total other than ``nv``                beyond the word's own total are zero.
+                                       Totals are counted after the 240-lane
+                                       cut.
 A credit that would take the count     Ignored. The count stays at 1023.
 past 1023
 =====================================  ========================================
@@ -252,18 +254,20 @@ in the same cycle                                be for the granted slot, whose
                                                  ``lw_ready`` is low.
 Beats of several slots interleaved on the bus    Allowed. Each slot fills its
                                                  own partition.
-A BIST start with beats in flight or a           The start sequence waits for
-workgroup waiting in staging                     the pipelines to empty, then
-                                                 refuses (``BIST_STATUS.
-                                                 refused``). No row is lost or
-                                                 changed.
-A BIST start while BIST runs                     Refused. The running test
-                                                 continues.
+A BIST start with beats in flight or a           The start sequence waits 16
+workgroup waiting in staging                     edges, then starts or refuses
+                                                 as its step 3 gives. No row is
+                                                 lost or changed.
+A BIST start during a start sequence or while    Only ``BIST_STATUS.refused``
+BIST runs                                        is set. The sequence or the
+                                                 running test continues.
 An APB read of a signature while its engine      Returns the signature at that
 runs                                             moment, which is not final.
 An APB access while the core is in reset         Waits (``apb_pready`` low)
                                                  until the core leaves reset,
                                                  then completes.
+A W1C write of ``ERROR`` and a new error of the  The bit stays set.
+same bit in one cycle
 ===============================================  ==============================
 
 APB interface and registers
@@ -284,16 +288,23 @@ Address      Name             Type  Reset       Fields
                                                 0x4D4F5001 in the base
                                                 revision
 ``0x004``    ``STATUS``       RO    see fields  [3:0] slot ``s`` holds a
-                                                workgroup (from its first beat
-                                                until it is released); [4] ring
-                                                empty (reset 1); [5] credit
+                                                workgroup, from the edge after
+                                                its first beat until the edge
+                                                of its release, at which
+                                                ``lw_ready[s]`` rises unless
+                                                BIST holds it low; [4] ring
+                                                empty, that is no rows
+                                                reserved (reset 1); [5] credit
                                                 counter counts
                                                 (``ro_credit_ready``); [6] BIST
                                                 runs, the same bit as
                                                 ``BIST_STATUS[0]`` in the same
                                                 cycle (0 in the base
                                                 revision); [25:16] rows
-                                                reserved in the ring
+                                                reserved: each workgroup's
+                                                ``R`` from its grant, less each
+                                                row that has left, one edge
+                                                late
 ``0x008``    ``ERROR``        W1C   0           [3:0] vertex or primitive lanes
                                                 dropped over capacity, slot
                                                 ``s``; [7:4] word-15 beat, slot
@@ -321,6 +332,8 @@ Address      Name             Type  Reset       Fields
 ``0x030``    ``BIST_SIG4``    RO    0           Signature of the ring engine
 ===========  ===============  ====  ==========  ===============================
 
+Bits not listed read 0.
+
 The released top is revision ECO 1, made in metal on the base revision's
 layers. The base revision reads ``ID`` as 0x4D4F5001 and ``STATUS[6]`` as 0.
 ``STATUS[6]`` lets a driver that polls ``STATUS`` alone tell a BIST run from
@@ -337,9 +350,10 @@ A write of 1 to ``BIST_CTRL[0]`` starts this sequence:
 4. ``lw_ready`` stays low while any engine runs. When the last finishes,
    ``busy`` falls, ``done`` rises and ``lw_ready`` returns.
 
-A new request clears ``done``, ``refused``, ``pass``, ``BIST_FAIL`` and the
-signatures. After a run the staging and ring contents are undefined, and the
-ring is empty.
+A request made while no start sequence or run is under way clears ``done``,
+``refused``, ``pass``, ``BIST_FAIL`` and the signatures. A request during
+either only sets ``refused``. After a run the staging and ring contents are
+undefined, and the ring is empty.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -349,11 +363,11 @@ up w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0. A 0
 writes all-zero words, a 1 all-one words. The partition's engine walks the
 256 staging addresses with all four macros as one 512-bit word. The ring's
 engine walks the 512 ring rows in order (even rows in half 0, odd rows in half
-1), one half at a time, as the ring read path does. Every engine starts 16
-edges after ``lw_ready`` falls and applies one March operation a cycle, so a
-partition's engine has done its 2,560 operations, and holds its final
-signature, about 2,576 edges after ``lw_ready`` falls, half way through the
-ring's 5,120.
+1), one half at a time, as the ring read path does. Every engine applies one
+March operation a cycle, so a partition's engine has done its 2,560
+operations, and holds its final signature, half way through the ring's 5,120.
+``lw_ready`` is low for 17 edges in a refused start and for 5,142 edges in a
+clean run.
 
 Every read is compared after the functional capture flop. A mismatch in bits
 ``128k+127:128k`` flags macro ``k`` (in the ring, macro ``4h+k`` of half
