@@ -1,4 +1,5 @@
-# Project tests outside the sign-off bench: memory BIST and the latency probe
+# Project tests outside the sign-off bench: memory BIST, the latency probe and
+# the register bridge under core resets
 
 # Keep the including Makefile's default goal
 OWN_GOAL := $(.DEFAULT_GOAL)
@@ -10,7 +11,7 @@ OWN_MODELS := tests/models/fakeram_256x128.sv $(OWN_CELLS)
 OWN_VERILATE := --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 OWN_SEED ?= 1
 
-.PHONY: test-bist test-bist-unit test-bist-top test-probe
+.PHONY: test-bist test-bist-unit test-bist-top test-probe test-bridge test-bridge-probe
 
 test-bist: test-bist-unit test-bist-top
 
@@ -82,5 +83,65 @@ test-probe:
 	grep -h "^PROBE u_part" $$log; \
 	if [ -n "$$misses" ]; then echo "test-probe failed:$$misses"; exit 1; fi; \
 	echo "test-probe passed"
+
+# Register bridge alone (mop_reset, mop_sync, mop_apb, mop_regs) under a core
+# reset after the acknowledge, in both simulators
+BRIDGE_BUILD := $(OWN_BUILD)/bridge
+BRIDGE_THREADS ?= 3
+BRIDGE_VERILATE := --binary --timing -j $(BRIDGE_THREADS) -Wno-fatal --timescale 1ns/1ps
+BRIDGE_SIM_FLAGS := --seed $(OWN_SEED) --threads 1 --build-threads $(BRIDGE_THREADS) --timescale 1ns/1ps
+bridge_sources = tests/bridge/mop_bridge_tb.sv $(addprefix $(1)/,mop_pkg.sv mop_sync.sv mop_reset.sv mop_apb.sv mop_regs.sv)
+
+# The bench on the RTL in folder $(1), logs in folder $(2). Each run's exit
+# status is left in the shell variables verilated and sim.
+define bridge_bench
+mkdir -p $(2); \
+started=`date +%s`; \
+$(SIM_VERILATE) $(BRIDGE_VERILATE) --top-module mop_bridge_tb -Mdir $(2)/verilated $(call bridge_sources,$(1)) \
+  > $(2)/verilated.build.log 2>&1 \
+  && $(2)/verilated/Vmop_bridge_tb +verilator+seed+$(OWN_SEED) > $(2)/verilated.log 2>&1; \
+verilated=$$?; \
+echo "verilated: $$((`date +%s` - started)) s, `grep -h '^BRIDGE' $(2)/verilated.log | tail -n 1`"; \
+started=`date +%s`; \
+$(SIM) $(BRIDGE_SIM_FLAGS) --top mop_bridge_tb $(call bridge_sources,$(1)) > $(2)/sim.log 2>&1; \
+sim=$$?; \
+echo "sim: $$((`date +%s` - started)) s, `grep -h '^BRIDGE' $(2)/sim.log | tail -n 1`"; \
+grep -E '^ *(read|write): ' $(2)/verilated.log $(2)/sim.log
+endef
+
+# Passes when both runs end with BRIDGE PASS
+test-bridge:
+	@rm -rf $(BRIDGE_BUILD)/rtl
+	@$(call bridge_bench,rtl,$(BRIDGE_BUILD)/rtl); \
+	misses=""; \
+	for run in verilated sim; do \
+	  log=$(BRIDGE_BUILD)/rtl/$$run.log; \
+	  status=$${!run}; \
+	  last=`grep '^BRIDGE' $$log | tail -n 1`; \
+	  if [ "$$status" -ne 0 ] || [ "$$last" != "BRIDGE PASS" ]; then misses="$$misses $$run"; fi; \
+	done; \
+	if [ -n "$$misses" ]; then echo "test-bridge failed:$$misses"; exit 1; fi; \
+	echo "test-bridge passed"
+
+# The bench on a copy of the RTL with the old core reset branch, which drops
+# the acknowledge under a high request. Passes only when both runs fail the
+# response check.
+test-bridge-probe:
+	@rm -rf $(BRIDGE_BUILD)/probe
+	@mkdir -p $(BRIDGE_BUILD)/probe
+	@cp -r rtl $(BRIDGE_BUILD)/probe/rtl
+	@patch -d $(BRIDGE_BUILD)/probe -p1 --fuzz=0 --no-backup-if-mismatch < tests/bridge/rerun.patch \
+	  > $(BRIDGE_BUILD)/probe/patch.log 2>&1 \
+	  && ! grep -q -i -E 'hunk|offset|fuzz' $(BRIDGE_BUILD)/probe/patch.log \
+	  || { cat $(BRIDGE_BUILD)/probe/patch.log; echo "test-bridge-probe: rerun.patch does not apply cleanly"; exit 1; }
+	@$(call bridge_bench,$(BRIDGE_BUILD)/probe/rtl,$(BRIDGE_BUILD)/probe/logs); \
+	misses=""; \
+	for run in verilated sim; do \
+	  log=$(BRIDGE_BUILD)/probe/logs/$$run.log; \
+	  status=$${!run}; \
+	  if [ "$$status" -eq 0 ] || ! grep -q '^BRIDGE FAIL response [1-9]' $$log; then misses="$$misses $$run"; fi; \
+	done; \
+	if [ -n "$$misses" ]; then echo "test-bridge-probe failed, the bench did not fail the response check:$$misses"; exit 1; fi; \
+	echo "test-bridge-probe passed"
 
 .DEFAULT_GOAL := $(OWN_GOAL)
