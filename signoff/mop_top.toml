@@ -74,6 +74,22 @@ to = ["u_apb_reset_sync.stage1"]
 modes = ["func", "bist"]
 reason = "APB reset, synchronized to pclk"
 
+# In test mode scan_clk clocks both reset synchronizers, and shift leaves
+# scan_en free, so the raw resets reach their first stages under scan_clk too
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.stage1"]
+modes = ["shift"]
+reason = "core reset, synchronized to scan_clk through the core root's mux in test mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["shift"]
+reason = "APB reset, synchronized to scan_clk through the APB root's mux in test mode"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
