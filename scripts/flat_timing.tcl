@@ -146,6 +146,30 @@ puts $file $summary
 close $file
 puts $summary
 
+# Scan enable. Shift leaves it free, and its worst slacks from the port are
+# what a tester may rely on. In the other modes it is held and untimed.
+set scan_setup [find_timing_paths -from [get_ports scan_en] -path_delay max]
+set scan_hold [find_timing_paths -from [get_ports scan_en] -path_delay min]
+if {$mode eq "shift"} {
+  if {![llength $scan_setup] || ![llength $scan_hold]} { fail "scan_en is not timed" }
+  report_checks -from [get_ports scan_en] -path_delay max -digits 1 > $out.scan_en
+  report_checks -from [get_ports scan_en] -path_delay min -digits 1 >> $out.scan_en
+  set scan_figures {}
+  foreach path [list $scan_setup $scan_hold] {
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} { fail "unreadable scan_en slack $slack" }
+    lappend scan_figures $slack
+  }
+  set line [format "flat %s %s scan_en setup_ps %.1f hold_ps %.1f" $mode $corner {*}$scan_figures]
+  set file [open $out.summary a]
+  puts $file $line
+  close $file
+  puts $line
+  if {[lindex $scan_figures 0] < 0 || [lindex $scan_figures 1] < 0} { fail "negative scan_en slack" }
+} elseif {[llength $scan_setup] || [llength $scan_hold]} {
+  fail "scan_en is timed in $mode, where it should be held"
+}
+
 # Verdict
 if {[llength $unannotated] || $partial} {
   fail "[llength $unannotated] loaded drivers without parasitics, $partial partly annotated (first: [lindex [concat $unannotated $partly] 0])"
