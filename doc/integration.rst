@@ -249,6 +249,14 @@ every flop on both trees, and ``scan_en`` rises again. The clock gates are
 forced open by ``scan_en`` during shift. Outside test, ``test_mode``,
 ``scan_en`` and ``scan_clk`` must be held low.
 
+``scan_en`` is timed as a ``scan_clk`` input with the test ports' 4 ns
+(Interface specification, Scan and test), so a tester may change it at any
+time from the rising edge of ``scan_clk`` up to 4 ns after it, counted from
+the clock's mean arrival at the registers. The release 1.7 run has 3.76 ns
+of setup to spare on it at SS and 39.3 ps of hold at FF (``make flat-top``),
+so it is taken up to 7.7 ns after that edge, and the drive at the falling
+edge leaves the tester 2.7 ns.
+
 Memory BIST
 -----------
 

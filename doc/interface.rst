@@ -334,10 +334,11 @@ Address      Name             Type  Reset       Fields
 
 Bits not listed read 0.
 
-The released top is revision ECO 1, made in metal on the base revision's
-layers. The base revision reads ``ID`` as 0x4D4F5001 and ``STATUS[6]`` as 0.
-``STATUS[6]`` lets a driver that polls ``STATUS`` alone tell a BIST run from
-a stall on ``lw_ready``. Nothing else differs between the two.
+The released top is revision ECO 1, laid out from the sources with ECO 1's
+change (Plan, ECO 1). The base revision reads ``ID`` as
+0x4D4F5001 and ``STATUS[6]`` as 0. ``STATUS[6]`` lets a driver that polls
+``STATUS`` alone tell a BIST run from a stall on ``lw_ready``. Nothing else
+differs between the two register maps.
 
 A write of 1 to ``BIST_CTRL[0]`` starts this sequence:
 
@@ -450,6 +451,9 @@ Ports                                       Modes           Outside, each way
 ``scan_in[205]``, ``scan_out[205]``         func, bist      4 ns of ``pclk``
 ``scan_*``, ``lw_*``, ``ro_*``, ``apb_*``   shift           4 ns of ``scan_clk``
 ==========================================  ==============  ===================
+
+The shift row holds ``scan_en`` too. It is timed from the rising edge of
+``scan_clk`` with the other test inputs, in shift and in capture alike.
 
 Partition ``mop_part``
 ----------------------

@@ -717,6 +717,11 @@ capture responses of bits 0, 1 and 6 change, so test patterns must be made
 from ECO 1's netlist. The project has no pattern generator of its own and
 flushes the chains only.
 
+The metal change above was made on release 1.6's base and runs from that
+release's commit, 3f0f32f, since its edit script names that base's cells.
+The top is now synthesized and laid out from the patched copy itself, so
+ECO 1's read values stand in its own layers and its spares are free again.
+
 RTL freeze
 ----------
 

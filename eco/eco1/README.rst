@@ -38,6 +38,9 @@ Target                 Step
                        patched or the base RTL (``ECO1_REF=patched|base``)
 =====================  ==========================================================
 
-The function side is signed off by ECO 1's own sign-off configuration, which
-reads ``designs/mop_top_eco1.json`` and the synthesized netlist above, with the
-top's limits.
+The top is synthesized and laid out from this patched copy, and its sign-off
+configuration (``signoff/mop_top.toml``) reads ``designs/mop_top_eco1.json``.
+The metal-only change (``edits.tcl``, ``make eco1-top`` and
+``signoff/mop_top_eco1.toml``) was made on release 1.6's routed base. Its edit
+script names that base's cells, so it runs at release 1.6's commit, 3f0f32f,
+and stays out of ``make signoff`` and CI.
