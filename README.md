@@ -22,6 +22,13 @@ rerouted nets in magenta, one of them crossing the ring).*
 
 ## Status
 
+**Since release 1.6** the register bridge keeps an acknowledge through a core
+reset (`runs/bridge-reset.rst`), `scan_en` is timed in shift at both levels
+(`runs/scan-en.rst`), and the top is synthesized and laid out from ECO 1's
+patched copy, so ECO 1's metal-only targets run at release 1.6's commit
+alone. No release run of these changes has landed yet, so the figures below
+are still release 1.6's.
+
 **Release 1.6 is commit 3f0f32f.** Every figure below comes from one run of
 `make signoff` on a clean clone with an empty build folder (both layouts
 with their spares, the top's ECO rounds, ECO 1 on the routed top, the
@@ -313,13 +320,13 @@ kit's typical-only SRAM model, derated 10%, so they are estimates.
 | `doc/` | Specification (`plan.rst`, `interface.rst`), design review, protocol models |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking top-level testbench and reference model |
-| `tests/` | BIST, scan and latency probe tests, the bench of the partition alone (`tests/part/`), the mutant proofs (`tests/formal/`), simulation models, and their inputs in `tests/cases/` |
+| `tests/` | BIST, scan, register bridge and latency probe tests, the bench of the partition alone (`tests/part/`), the mutant proofs (`tests/formal/`), simulation models, and their inputs in `tests/cases/` |
 | `model/` | Murphi models of the ring, allocator and credits (`make model`) |
 | `constraints/` | SDC by level and mode (`func`, `bist`, `shift`, and `capture` at the top) |
 | `flow/` | Floorplan, pins, macros, power grid and stage hooks of each level |
 | `scripts/` | The project's own checks: floorplan, clock groups, flat timing, hand-off views |
-| `eco/` | ECOs on the released base: each one's patch, edit script and notes (`eco/eco1/`) |
-| `signoff/` | Sign-off configurations (the partition, the base top and ECO 1's top) and the locked limits |
+| `eco/` | ECO 1's patch, which the top is built from, and its metal-only edit script and notes, which run at release 1.6's commit (`eco/eco1/`) |
+| `signoff/` | Sign-off configurations (the partition, the top, and ECO 1's metal change at release 1.6) and the locked limits |
 | `runs/` | Run table (`runs.csv`) and a record of each run that decided something |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 
@@ -339,26 +346,27 @@ installed on the build machine. Murphi models need the Debian package
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: quick sign-off (lock, design, bench, mutants, coverage), the mutant proofs, the partition's flow through global placement with equivalence, the early sign-off and the floorplan check, and the top's synthesis and early sign-off. Prints `N passed, N failed`. |
-| `make signoff` | Both levels from a clean checkout to GDS (the top through its ECO rounds), ECO 1 on the routed top, the sign-off command at the partition, the base top and ECO 1's top, flat timing and the project's own tests (outside CI) |
+| `make signoff` | Both levels from a clean checkout to GDS (the top from ECO 1's patched copy, through its ECO rounds), the sign-off command at the partition and the top, flat timing and the project's own tests (outside CI) |
 | `make eco-top` | ECO rounds on the routed top: extraction, every mode at SS, TT and FF, repair and incremental routing until all meet |
 | `make clocks-top` | The top's port register groups and clock domains at SS, TT and FF, and its hold cells by path class |
 | `make flat-top` | Flat timing of both levels on their sign-off netlists and parasitics |
 | `make clock-latency`, `make clock-latency-probe` | The `clk` latency by segment at SS, TT and FF on the same netlists and parasitics, and the script failing on a bad input |
-| `make handoff` | The hand-off views of the partition and of ECO 1's top into `build/handoff`, the base top's beside them for comparison, with a manifest and `scripts/check_views.py` |
+| `make handoff` | The hand-off views of the partition and the top into `build/handoff`, with a manifest and `scripts/check_views.py` |
 | `make bench` | Every testbench run in the simulator |
 | `make proofs`, `make proofs-probe` | The proofs that mutants 23, 108 and 98 change no port under legal inputs, with cover tasks; and each proof's check failing on a variant that a legal input distinguishes (`runs/mutant-proofs.rst`) |
 | `make proofs-lane15`, `make proofs-bist-rule`, `make proofs-vbase` | The proofs that no port reads lane 15 of the 1.2 partial rows, that the spine keeps the partition's BIST rule, and that no partition port reads `dr_vbase` outside a grant, each with its probe (`runs/mutant-proofs.rst`, `runs/formal-bist-vbase.rst`) |
 | `make hold-classes`, `make hold-classes-top` | The hold cells of the routed partition and top by class |
 | `make layout-digests` | The DEFs' checksums and the GDS streams' checksums with their dates zeroed, which identify the layout |
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
+| `make test-bridge`, `make test-bridge-probe` | The register bridge alone under a core reset after the acknowledge, 6,800 cases (`runs/bridge-reset.rst`), and the bench failing on a copy with the old reset branch |
 | `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make spares-part`, `make spares-top` | The spare cell clusters of each routed level by kind, their ties, loads and clocks, and the figures with and without them; `make spares-part-probe` and `make spares-top-probe` see the check fail on a DEF with one spare removed or untied |
-| `make eco1-source`, `make bench-eco1`, `make synth-top-eco1` | ECO 1's patched copy of the sources (`eco/eco1/eco1.patch`), its testbench runs, and its synthesis |
-| `make eco1-top`, `make eco1-frozen`, `make eco1-frozen-probe` | ECO 1 on the routed base top: the spare edits, the equivalence proof before routing, the route of the changed nets with every other net held, and the layer comparison with its probe |
-| `make eqcheck-top-eco1`, `make eco1-base-differs` | A top netlist against the patched or the base RTL; the ECO's netlist must differ from the base RTL at the changed response bits alone |
-| `make signoff-eco1-layout`, `make signoff-eco1`, `make signoff-eco1-own` | The ECO's steps of `make signoff`: its layout, its sign-off configuration, and the project's checks on its netlist |
-| `make picture-top-eco1` | The spares of both levels and ECO 1's rerouted nets |
+| `make eco1-source`, `make bench-eco1` | ECO 1's patched copy of the sources (`eco/eco1/eco1.patch`), from which the top is built, and its testbench runs |
+| `make synth-top-eco1`, `make eco1-top`, `make eco1-frozen`, `make eco1-frozen-probe` | At commit 3f0f32f only: ECO 1 in metal on release 1.6's routed base top: the spare edits, the equivalence proof before routing, the route of the changed nets with every other net held, and the layer comparison with its probe |
+| `make eqcheck-top-eco1`, `make eco1-base-differs` | A top netlist against the patched or the base RTL; at commit 3f0f32f, the ECO's netlist must differ from the base RTL at the changed response bits alone |
+| `make signoff-eco1-layout`, `make signoff-eco1`, `make signoff-eco1-own` | At commit 3f0f32f only: the metal ECO's layout, its sign-off configuration, and the project's checks on its netlist |
+| `make picture-top-eco1` | At commit 3f0f32f only: the spares of both levels and ECO 1's rerouted nets |
 | `make wells-rule`, `make wells-rule-probe` | The lvs wells rule counted on the layouts against the sign-off report, and the count failing with no shared master |
 | `make sender-hold`, `make sender-hold-probe` | The hold that a sender must give each input port group to spare the port-input hold cells, on the hand-off views, and the script failing on a bad SDC and a bad netlist |
 | `make model` | The Murphi models (outside CI) |
