@@ -10,12 +10,11 @@ edge and the ring output and credits on the north edge. What the ports and
 registers do is specified in the Interface specification. This note collects
 what the chip team needs on top of that.
 
-The delivered top is revision ECO 1 of release 1.6: the base layers of the
-release's base top with a metal-only change of two register read values
-(Interface specification, APB interface and registers). It is not signed
-off yet (see Known limits). Every figure below comes from release 1.6 (its
-``make signoff`` and ``make handoff``, ``doc/release-1.6.rst``) unless it
-names another run.
+The delivered top is that of release 1.7, laid out from the sources with
+ECO 1's change of two register read values (Interface specification, APB
+interface and registers). It is not signed off yet (see Known limits).
+Every figure below comes from release 1.7 (its ``make signoff`` and ``make
+handoff``, ``doc/release-1.7.rst``) unless it names another run.
 
 Pins
 ----
@@ -23,26 +22,26 @@ Pins
 All signal pins lie on M5 and M7, on two edges, within the spine's 75.816
 um (x = 131.382 to 207.198 um), 1 um clear of each partition. The south edge
 holds 1,041 pins and the north edge 526, 1,567 in all. The source is the
-routed top of release 1.6 (its final DEF, whose pins the LEF abstract of
-``make handoff`` repeats; ECO 1 changes no pin). The pin placement follows each layout, so the
-x ranges move between releases; the edges and layers do not.
+routed top of release 1.7 (its final DEF, whose pins the LEF abstract of
+``make handoff`` repeats). The pin placement follows each layout, so the x
+ranges move between releases while the edges and layers stay.
 
 =====  ==========================================  =====  ====================
 Edge   Ports                                       Pins   x (um)
 =====  ==========================================  =====  ====================
 South  ``scan_in[205:0]``, ``scan_out[205:0]``     412    132.4 to 206.1
-South  ``apb_*``                                   81     143.2 to 193.6
-South  ``presetn``                                 1      147.9
-South  ``lw_data[511:0]``                          512    147.9 to 191.3
-South  ``scan_clk``, ``pclk``, ``clk``             3      176.7 to 176.8
-South  ``test_mode``, ``scan_en``                  2      167.1, 177.0
-South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     144.9 to 191.4
+South  ``apb_*``                                   81     143.2 to 149.8
+South  ``presetn``                                 1      147.0
+South  ``lw_data[511:0]``                          512    148.6 to 192.4
+South  ``scan_clk``, ``pclk``, ``clk``             3      166.0 to 166.1
+South  ``test_mode``, ``scan_en``                  2      162.7, 172.2
+South  ``lw_mask``, ``lw_ready``, ``lw_valid``,    30     146.6 to 192.7
        ``lw_slot``, ``lw_eow``, ``lw_prim``,
        ``lw_word``, ``rst_n``
-North  ``ro_data[511:0]``                          512    143.4 to 193.4
-North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     139.2 to 142.0
+North  ``ro_data[511:0]``                          512    144.8 to 192.6
+North  ``ro_count``, ``ro_word``, ``ro_prim``,     12     138.1 to 141.8
        ``ro_last``, ``ro_credit``
-North  ``ro_valid``, ``ro_credit_ready``           2      142.2, 142.4
+North  ``ro_valid``, ``ro_credit_ready``           2      142.0, 142.5
 =====  ==========================================  =====  ====================
 
 The LEF gives every pin's exact shape. It blocks every metal layer, M1 to
@@ -55,9 +54,9 @@ Clocks
 Clock                     Period    Insertion        Insertion        Insertion
                                     at SS (ps)       at TT (ps)       at FF (ps)
 ========================  ========  ===============  ===============  ===============
-``clk``                   943 ps    282 to 442       222 to 355       189 to 309
-``pclk``                  10 ns     393 to 426       292 to 317       236 to 257
-``scan_clk``              10 ns     289 to 467       226 to 370       191 to 320
+``clk``                   943 ps    284 to 445       225 to 358       192 to 312
+``pclk``                  10 ns     389 to 421       290 to 313       235 to 254
+``scan_clk``              10 ns     292 to 470       228 to 373       194 to 323
 ========================  ========  ===============  ===============  ===============
 
 Either clock may run slower than rated, at any ratio to the other. The
@@ -65,16 +64,16 @@ Either clock may run slower than rated, at any ratio to the other. The
 registers) holds at the rated clocks.
 
 The mean arrival at the port registers, which the port budgets count from,
-is 383.3, 302.2 and 259.4 ps for ``clk``, 419.5, 311.4 and 251.7 ps for
-``pclk``, and 398.5, 311.0 and 264.8 ps for ``scan_clk`` (SS, TT, FF, from
-the base top's sign-off run). Over all registers of both levels, the
-spine's mean is 385.2, 303.6 and 260.5 ps for ``clk``, with 63.6, 58.2 and
-58.6 ps between the earliest and latest register (``make clock-latency``). The
+is 394.6, 310.3 and 266.1 ps for ``clk``, 414.3, 308.1 and 249.6 ps for
+``pclk``, and 409.4, 318.6 and 271.2 ps for ``scan_clk`` (SS, TT, FF, from
+the top's sign-off run). Over all registers of both levels, the spine's
+mean is 396.5, 311.6 and 267.2 ps for ``clk``, with 57.0, 53.4 and 52.3 ps
+between the earliest and latest register (``make clock-latency``). The
 shortest insertion belongs to the ring macros, whose clocks arrive about
 50 ps before their registers'. ``pclk``'s tree is delayed so that in test
 mode ``scan_clk`` reaches the APB registers with the core's, which puts
-``pclk``'s port registers about 36 ps after ``clk``'s at SS. The views are those of
-``make handoff`` of release 1.6.
+``pclk``'s port registers about 20 ps after ``clk``'s at SS. The views are
+those of ``make handoff`` of release 1.7.
 
 ``clk`` and ``pclk`` are asynchronous to each other, and the APB bridge
 crosses between them inside the macro. ``scan_clk`` is used only with
@@ -142,7 +141,9 @@ Ports                                          Modes         Outside, max
 ``scan_in``, ``scan_out`` 0 to 204             func, bist    283 ps of ``clk``
 ``scan_in[205]``, ``scan_out[205]``            func, bist    4 ns of ``pclk``
 ``scan_*``, ``lw_*``, ``ro_*``, ``apb_*``      shift         4 ns of
-                                                             ``scan_clk``
+                                                             ``scan_clk``,
+                                                             ``scan_en``
+                                                             included
 =============================================  ============  ================
 
 The constraints of each mode stand in ``constraints/mop_top`` (``func.sdc``,
@@ -159,9 +160,9 @@ With a 0 ps minimum delay outside, every input port register needs hold
 cells inside the macro. The budget counts from the reference register's
 early clock arrival, and the port register captures on its own late one.
 The two are 5% apart each way over the whole tree with no common-path
-credit, and the 8 ps hold uncertainty comes on top. Of the top's 1,257 hold
-cells, 1,137 sit on chains that start at an input port or at its input
-buffer, 1,045 of them on the lane-write inputs (``make hold-classes-top``).
+credit, and the 8 ps hold uncertainty comes on top. Of the top's 1,272 hold
+cells, 1,224 sit on chains that start at an input port or at its input
+buffer, 1,130 of them on the lane-write inputs (``make hold-classes-top``).
 
 A sender that held each input for the time below after the clock's mean
 arrival, as the budgets count it, would spare those cells. ``make
@@ -174,12 +175,12 @@ where the cells come from, not a budget: the macro meets hold with 0 ps.
 =============  ==========  ==================  ======  ===========
 Ports          Mode        Worst port          Corner  Hold needed
 =============  ==========  ==================  ======  ===========
-``lw_*``       func, bist  ``lw_data[212]``    SS      62 ps
-``lw_*``       shift       ``lw_data[212]``    SS      80 ps
-``scan_in``    func, bist  ``scan_in[192]``    SS      66 ps
-``scan_in``    shift       ``scan_in[205]``    SS      103 ps
-``apb_*``      func, bist  ``apb_pwrite``      FF      11 ps
-``apb_*``      shift       ``apb_pwrite``      SS      53 ps
+``lw_*``       func, bist  ``lw_data[442]``    SS      43.2 ps
+``lw_*``       shift       ``lw_data[442]``    SS      61.0 ps
+``scan_in``    func, bist  ``scan_in[194]``    SS      59.0 ps
+``scan_in``    shift       ``scan_in[205]``    SS      86.7 ps
+``apb_*``      func, bist  ``apb_pwdata[4]``   FF      12.8 ps
+``apb_*``      shift       ``apb_pwdata[4]``   SS      39.9 ps
 ``ro_credit``  all                                     0 ps
 =============  ==========  ==================  ======  ===========
 
@@ -188,32 +189,32 @@ clock arrivals by a tenth of the insertion delay, while such a port's data
 path is only its input buffer. In shift every port counts from a register
 on the ``clk`` tree, and ``scan_in[205]`` is captured on the ``pclk`` tree,
 which ``scan_clk`` reaches later. The joined nets are timed without wire,
-so the figures are high by the wire's delay. The APB inputs keep 65 of
-their hold cells, which follow the request registers' enable logic rather
-than a port. Release 1.1's table, the last before this one, was measured
-without a script, and its figures are not comparable.
+so the figures are high by the wire's delay. The lane-write inputs keep 10
+of the hold cells on their paths and the APB inputs 24. These cells stand
+on chains that start at logic inside the macro rather than at a port (for
+APB, the request registers' enable logic).
 
 Supply
 ------
 
 The macro has one supply, VDD and VSS. Its pins are the M9 straps, 1.6 um
 wide and running north-south at a 20 um pitch for each net (VSS from
-x = 3.2 um, VDD from x = 12.8 um), 18 of each over the full height. The chip
+x = 3.2 um, VDD from x = 12.8 um), 17 of each over the full height. The chip
 grid should drop onto every one of them. M8 and M7 shapes also appear in the
 LEF abstract, and they belong to the macro's grid.
 
 The static IR-drop limit of 3% per rail is shared: 2.0% for the top and 1.0%
 inside each partition. Both figures take every SRAM at 2.5 mW and full
-activity, and the top's analysis takes ideal supplies at its 18 M9 straps of
+activity, and the top's analysis takes ideal supplies at its 17 M9 straps of
 each net, so any drop in the chip grid comes on top.
 
 =============  ==========  =========  ======================================
 Level          Limit       Drop       Run
 =============  ==========  =========  ======================================
-``mop_part``   1.0%        0.86%      sign-off of release 1.6
+``mop_part``   1.0%        0.86%      sign-off of release 1.7
                                       (VDD 0.37%, VSS 0.86%)
-``mop_top``    2.0%        1.66%      sign-off of release 1.6, base
-                                      top (VDD 1.66%, VSS 1.50%)
+``mop_top``    2.0%        1.80%      sign-off of release 1.7
+                                      (VDD 1.55%, VSS 1.80%)
 =============  ==========  =========  ======================================
 
 Test
@@ -311,7 +312,7 @@ Register                          Clean run
 ``BIST_SIG4``                     ``0x11762F11``
 ================================  ==============
 
-These values come from ``make test-bist`` (the clean run) of release 1.6,
+These values come from ``make test-bist`` (the clean run) of release 1.7,
 which finished after about 5,250 ns, and they follow from the signature rule with 1,280 reads for a partition and
 2,560 for the ring. After a run the SRAM contents are undefined and the ring
 is empty.
@@ -378,11 +379,13 @@ Known limits
 - The Liberty views are written from the layout constraints, with the test
   and BIST selects free, so one view covers every mode.
 - Mutants of the drain's held copies of its last block numbers survive the
-  testbench (partition 23 and 110, top 98 in the release run). The counts
-  that they copy never change during a drain, so no legal input shows them;
-  ``make proofs`` proves it under the partition's input contract and the
-  top's own rules. The assertion ``a_fill_holds`` in ``mop_drain`` fails any
-  simulation in which a count moves during a drain.
+  testbench (partition 23 and 110, top 98, in the sign-off of release 1.7).
+  The counts that they copy never change during a drain, so no legal input
+  shows them. ``make proofs`` proves it under the partition's input
+  contract and the top's own rules. The assertion ``a_fill_holds`` in
+  ``mop_drain`` fails any simulation in which a count moves during a drain.
+  The partition's release run, which counts the design's own bench alone,
+  also lists 107 (the drain's ``empty`` flag without its reset).
 - The top's sign-off leaves one row of ``signoff/pending`` open, a fault of
   the sign-off command:
 
