@@ -67,3 +67,6 @@ eco1-trial,mop_top,eco1,,,,,0,,,eco1.rst
 release-1.6-part,mop_part,6_final,79.0,0,6.0,,0,12294,33114,release-1.6.rst
 release-1.6-top,mop_top,6_final,54.3,0,9.1,1102,0,14371,23754,release-1.6.rst
 release-1.6-eco1,mop_top,eco1,54.3,0,9.1,,0,14371,23754,eco1.rst
+scan-en-first,mop_top,6_final,49.2,0,10.1,354,0,14360,23534,scan-en.rst
+release-1.7-part,mop_part,6_final,79.0,0,6.0,,0,12294,33114,release-1.7.rst
+release-1.7-top,mop_top,6_final,49.2,0,10.1,354,0,14360,23534,release-1.7.rst

@@ -11,48 +11,67 @@ BIST on all 24 SRAMs and full scan.
 
 ![Routed top mop_top](doc/images/mop_top.png)
 
-*The routed top of release 1.6 (338.58 x 364.5 um): four partitions with
+*The routed top of release 1.7 (338.58 x 364.5 um): four partitions with
 their placement (blue) and clock trees (gold), the east pair mirrored, the
 eight ring SRAMs (green) in the 75.816 um spine, and the pin edges (red).
 In `doc/images/`, from the same run: `mop_part.png` (the routed
-partition), `mop_top_clock.png` (the top's clock tree alone),
-`mop_top_congestion.png` (the top's first global route) and
-`mop_top_eco1.png` (the spare cells of both levels in yellow and ECO 1's 16
-rerouted nets in magenta, one of them crossing the ring).*
+partition), `mop_top_clock.png` (the top's clock tree alone) and
+`mop_top_congestion.png` (the top's first global route). `mop_top_eco1.png`
+is from release 1.6 (the spare cells of both levels in yellow and ECO 1's
+16 rerouted nets in magenta).*
 
 ## Status
 
-**Since release 1.6** the register bridge keeps an acknowledge through a core
-reset (`runs/bridge-reset.rst`), `scan_en` is timed in shift at both levels
-(`runs/scan-en.rst`), and the top is synthesized and laid out from ECO 1's
-patched copy, so ECO 1's metal-only targets run at release 1.6's commit
-alone. No release run of these changes has landed yet, so the figures below
-are still release 1.6's.
+**Release 1.7 is commit 758e749.** Every figure below comes from one run of
+`make signoff` on a clean clone with an empty build folder (both layouts,
+the top from ECO 1's patched sources and through its ECO rounds, the
+sign-off command with `--record` at both levels, and the project's own
+checks, tests and proofs), the `--release` runs of both configurations on
+that build, and `make handoff` from it, unless a figure names another run.
+The log excerpts are in `runs/release-1.7.rst` and the release notes in
+`doc/release-1.7.rst`. Releases 1.6 (commit 3f0f32f, `doc/release-1.6.rst`),
+1.5 (commit 42dc594), 1.4 (commit 05a84d8), 1.3 (commit 2a811f1), 1.2
+(commit 8e772b3), 1.1 (commit 2cb77b7) and 1.0 (commit 56ede64) stay named;
+each rebuilds from its own commit with `make signoff`, against the limits
+of that commit. For this release none of them was built again.
 
-**Release 1.6 is commit 3f0f32f.** Every figure below comes from one run of
-`make signoff` on a clean clone with an empty build folder (both layouts
-with their spares, the top's ECO rounds, ECO 1 on the routed top, the
-sign-off command with `--record` at the partition, the base top and ECO 1's
-top, and the project's own checks, tests and proofs), the `--release` runs
-of the three configurations on that build, and `make handoff` from it,
-unless a figure names another run. The log excerpts are in
-`runs/release-1.6.rst` and the release notes in `doc/release-1.6.rst`; the
-spare layouts are in `runs/spares.rst` and ECO 1's runs in `runs/eco1.rst`.
-Releases 1.5 (commit 42dc594, `doc/release-1.5.rst`), 1.4 (commit
-05a84d8), 1.3 (commit 2a811f1), 1.2 (commit 8e772b3), 1.1 (commit
-2cb77b7) and 1.0 (commit 56ede64) stay named; each rebuilds from its own
-commit with `make signoff`, against the limits of that commit. For this
-release none of them was built again.
-
-The design is not signed off: both tops are SIGNOFF OPEN on the lvs wells
+The design is not signed off: the top is SIGNOFF OPEN on the lvs wells
 `tool:` row alone (see Open items), and the partition gives SIGNOFF PASS.
-Closed in this release: the spares and ECO 1 with all their checks, the
-top's hold cells (1,257, under the listed 1,401) and its cell area (under
-release 1.3's). Open: the wells `tool:` row, the top's power against
-release 1.3's, and the top's global-route overflow. One step of the
-release's `make signoff`, `signoff-eco1-own`, failed on a fault of `make
-spares-top` with spares in use; it was fixed during the run, and the step's
-checks passed when run again on the same build (`runs/release-1.6.rst`).
+Closed in this release: the register bridge's response under a core reset
+and the timing of `scan_en` in shift at both levels and in flat timing.
+Open: the wells `tool:` row, the top's power against release 1.3's (now
+0.16 mW over), and the top's global-route overflow (now 354 tracks).
+
+## Release 1.7
+
+| Configuration | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
+|---|---|---|
+| `mop_part` | SIGNOFF PASS, 28 checks passed | SIGNOFF PASS, 29 passed (lock and record included) |
+| `mop_top` | SIGNOFF OPEN: 28 passed, lvs open | SIGNOFF FAIL: 29 passed, lvs failed (the same `tool:` row; nothing may be open under the release bars) |
+
+Release 1.7 lays the top out again. The partition's layout is release
+1.6's, rebuilt from the same sources and equal in every figure.
+
+- The register bridge keeps an acknowledge through a core reset while its
+  request is still high, so the core no longer runs an access a second time
+  after the reset and the read response stays still until the APB side
+  loads it. The bench of the bridge alone (`make test-bridge`) runs 6,800
+  cases; before the fix 2,265 of 3,400 reads saw the response change, and
+  it now passes (`runs/bridge-reset.rst`).
+- `scan_en` is timed in shift at both levels as a `scan_clk` input with
+  the test ports' 4 ns, and shift times the capture paths with it. At the
+  top it has +3,758.8 ps of setup at SS and +39.3 ps of hold at FF in flat
+  timing, so a change up to 7.7 ns after the clock's edge is taken
+  (`runs/scan-en.rst`; Integration notes, Test).
+- The top is synthesized and laid out from the sources with ECO 1's patch
+  (`ID` 0x4D4F5002, `STATUS[6]` BIST busy). ECO 1's metal-only change on
+  release 1.6's base (`eco/eco1/edits.tcl`, `make eco1-top`,
+  `signoff/mop_top_eco1.toml`) names that base's cells, so it stays in the
+  tree and runs at release 1.6's commit, 3f0f32f, outside `make signoff`
+  and CI.
+- The Interface specification, the integration notes and the protocol
+  models' decisions were corrected where they were silent or wrong about
+  the design (`doc/release-1.7.rst`).
 
 ## Release 1.6
 
@@ -85,8 +104,8 @@ the requirements and the plan, and the nine findings are R6-1 to R6-9 of
   RTL before routing, the router routes only the changed nets with every
   other net held (`make eco1-top`, `runs/eco1-route.rst`), `make
   eco1-frozen` compares the layers, and `signoff/mop_top_eco1.toml` signs
-  it off with the top's limits, a `[frozen]` table and its own targets. All
-  of it runs in `make signoff`.
+  it off with the top's limits, a `[frozen]` table and its own targets. At
+  release 1.6 all of it ran in `make signoff`.
 - ECO 1 took 6 spare gates of two clusters and one tie, and rerouted 16
   nets on M1 to M6 (its cone spans both lanes of the spine); no cell was
   added, removed, moved or resized (`runs/eco1.rst`).
@@ -284,34 +303,33 @@ which leaves the synthesized netlist byte-identical.
 ## Targets and results
 
 Each figure names the run that made it. "Release run" is `make signoff` of
-release 1.6 (layout and sign-off both made there; `runs/release-1.6.rst`).
-The 1.5 figures are beside this release's in `doc/release-1.6.rst`, and the
-earlier ones in the release notes of 1.0 to 1.5. The top's figures are the
-base's and ECO 1's alike unless a row says otherwise. Timing figures rest on the
+release 1.7 (layout and sign-off both made there; `runs/release-1.7.rst`).
+The 1.6 figures are beside this release's in `doc/release-1.7.rst`, and the
+earlier ones in the release notes of 1.0 to 1.6. Timing figures rest on the
 kit's typical-only SRAM model, derated 10%, so they are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 943 ps at SS with 5% OCV, hold at FF | setup +79.0 ps, hold +6.0 ps in func, bist and shift | release run, partition sign-off |
-| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +54.3 ps at SS, hold +9.1 ps at FF, in func, bist and shift, base and ECO 1 | release run, both top sign-off runs (`runs/spares.rst` for the ECO rounds) |
+| Core clock, top | 943 ps at SS with 5% OCV, hold at FF | setup +49.2 ps at SS, hold +10.1 ps at FF, in func, bist and shift | release run, top sign-off (`runs/spares.rst` for the ECO rounds) |
 | Uncertainty | setup 30 ps, hold 8 ps | in every mode's SDC | `constraints/` |
 | Modes | func, bist, shift (and capture) | all four timed at SS, TT and FF | release run: top sign-off and `make eco-top` |
-| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns), 0 ps hold; port registers within 27.4 / 21.6 / 18.5 ps of the mean at SS / TT / FF (window 47.15 ps) | release run, top sign-off |
-| Clock latency at the `clk` pin | (plan: at most 500 ps at SS) | spine's registers 385.2 / 303.6 / 260.5 ps after the pin at SS / TT / FF, all registers within 63.6 / 58.2 / 58.6 ps | release run: `make clock-latency` |
-| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | base: met in all twelve, func setup +37.7 ps at SS, hold +7.3 ps at FF (shift); every loaded net annotated; every partition port group met. ECO 1: met in all twelve with the same worst figures, run on the release build after the fix to `make spares-top` (`runs/release-1.6.rst`) | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
-| Utilization | partitions 52%, spine 50% | partition 51.99% with spares, 51.92% without (131.382 x 180 um); spine 49.87% with, 49.75% without (75.816 um wide), routed | `make check-part` and `make check-top` in the release run; `doc/plan.rst`, Floorplan |
+| I/O delays | budgets from the mean clock arrival | lane write 380 ps, ring output and credit 470 ps, APB 4 ns, scan 283 ps (test clock 4 ns, `scan_en` included), 0 ps hold; `clk` port registers within 18.9 / 15.6 / 14.7 ps of the mean at SS / TT / FF (window 47.15 ps), `scan_clk`'s within 21.4 / 15.6 / 16.5 ps | release run, top sign-off |
+| Clock latency at the `clk` pin | (plan: at most 500 ps at SS) | spine's registers 396.5 / 311.6 / 267.2 ps after the pin at SS / TT / FF, all registers within 57.0 / 53.4 / 52.3 ps | release run: `make clock-latency` |
+| Flat timing, both levels | func, bist, shift, capture at SS, TT, FF | met in all twelve, func setup +46.8 ps at SS, hold +7.5 ps at FF (shift and capture); `scan_en` in shift +3,758.8 ps setup at SS, +39.3 ps hold at FF; every loaded net annotated; every partition port group met | release run: `make flat-top`, `make port-budgets` (`runs/flat-timing.rst` for how) |
+| Utilization | partitions 52%, spine 50% | partition 51.99% with spares, 51.92% without (131.382 x 180 um); spine 49.83% with, 49.71% without (75.816 um wide), routed | `make check-part` and `make check-top` in the release run; `doc/plan.rst`, Floorplan |
 | Channels between partitions | at most 12 um | 4.32 um | `make check-top` |
 | Layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | partition signals to M6, top M2 to M7, supply M8 and M9 | sign-off routing checks |
-| SLVT share | at most 35% | partition 2.6%, spine 11.9% | `make check-part` and `make check-top` in the release run |
-| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.66%, VSS 1.50%; partition VDD 0.37%, VSS 0.86% | release run, both sign-off runs |
+| SLVT share | at most 35% | partition 2.6%, spine 11.4% | `make check-part` and `make check-top` in the release run |
+| Static IR drop, each rail | 3% shared: top 2.0%, partition 1.0%, 2.5 mW a macro | top VDD 1.55%, VSS 1.80%; partition VDD 0.37%, VSS 0.86% | release run, both sign-off runs |
 | Scan chains with clock gating | at most 300 flops a chain | partition 48 of 244 or 245; spine 13 of 265 or 266 and one APB chain of 65; clock gates take the test enable; 206 chains flushed, longest 266 | release run: `make scan-top` (`runs/top-scan-domains.rst`) |
 | BIST at macro inputs | at most one mux level, read taps after the capture flop | one 2:1 select at each macro input (`rtl/mop_sram.sv`) | release run: `make test-bist` and `make test-bist-netlist`, 24 of 24 stuck bits flagged on the RTL and on the routed netlists of both levels (`runs/bist-netlist.rst`) |
 | Lane write to staging, every partition | at most 8 edges | 6 | release run: `make test-probe` |
 | Grant to row out, every partition | at most 10 edges | 9 | release run: `make test-probe` |
 | Sustained row rate, full workgroups | at most 276 cycles | 241 cycles | bench `test=workload` in both sign-off runs of the release run |
-| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 156,210: 33,114 a partition (154 spares, 437 hold cells), 23,754 spine (336 spares, 1,257 hold cells, 5.3%; 1,422 at 1.5) | release run: `make check-part`, `make check-top`, `make hold-classes`, `make hold-classes-top`; `doc/plan.rst`, Sizes |
+| Cells as placed, taps and fill apart | about 112,000 (24,000 a partition, 16,000 spine) | 155,990: 33,114 a partition (154 spares, 437 hold cells), 23,534 spine (336 spares, 1,272 hold cells, 5.4%; 1,257 at 1.6) | release run: `make check-part`, `make check-top`, `make hold-classes`, `make hold-classes-top`; `doc/plan.rst`, Sizes |
 | `die_area_um2` | partition at most 23,700, top at most 124,100 | 23,649 and 123,412 | release run, both sign-off runs |
-| Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); base top and ECO 1's top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
+| Sign-off at both levels | SIGNOFF PASS | partition PASS (and `--release` PASS); top OPEN, lvs wells only, a `tool:` row | release run; `runs/signoff.csv`, `signoff/pending` |
 
 ## Layout
 
@@ -379,34 +397,39 @@ installed on the build machine. Murphi models need the Debian package
 The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
-- `mop_top:lvs:wells` and `mop_top_eco1:lvs:wells` are `tool:` rows, read
-  with the sign-off command at version 1.6d: 1,248 partition n-wells
-  without a tap on the base top and on ECO 1's (1,248 at 1.5, 1,200 at
-  1.4). Cut down to one n-well, the partition passes drc and lvs at its own
-  level and fails in a small top with nothing touching it, and passes with
-  its taps given the top's own tap master (`runs/wells-cut.rst`). A
-  partition n-well fails exactly when it holds a logic cell of a master that
-  the top also places: `make wells-rule` counts that rule on the release
-  layouts and gets the check's 1,248 (312 a copy) on both tops, and is seen
-  to fail with no shared master (`make wells-rule-probe`). The design is not
-  changed for it. The project's own per-well tap count on the tops' merged
-  GDS stands in (`make well-taps`): 2,630 n-wells with 2 to 9 taps each,
-  seen to fail on a GDS with one n-well's taps removed.
-- `top-area-power` (missed): the top's power is 187.53 mW against release
-  1.3's 187.11 mW (1.5: 187.69 mW); its cell area, 2,980.60 um2 with the
-  spares and 2,945.61 without, now meets 1.3's 3,012.59.
+- `mop_top:lvs:wells` is a `tool:` row, tried again at this release with
+  the sign-off command at version 1.6d: 1,248 partition n-wells without a
+  tap, as at 1.5 and 1.6 (1,200 at 1.4). Cut down to one n-well, the
+  partition passes drc and lvs at its own level and fails in a small top
+  with nothing touching it, and passes with its taps given the top's own
+  tap master (`runs/wells-cut.rst`). A partition n-well fails exactly when
+  it holds a logic cell of a master that the top also places: `make
+  wells-rule` counts that rule on the release layouts and gets the check's
+  1,248 (312 a copy), and is seen to fail with no shared master (`make
+  wells-rule-probe`). The design is not changed for it. The project's own
+  per-well tap count on the top's merged GDS stands in (`make well-taps`):
+  2,630 n-wells with 2 to 9 taps each, seen to fail on a GDS with one
+  n-well's taps removed.
+- `top-area-power` (missed): the top's power is 187.27 mW against release
+  1.3's 187.11 mW (1.6: 187.53 mW); its cell area, 2,969.61 um2 with the
+  spares and 2,934.62 without, meets 1.3's 3,012.59.
 - `top-grt-overflow` (missed): the top's global route before detailed
-  routing leaves 1,102 tracks over the adjusted capacity, all with free
-  tracks (713 at 1.5), mostly M6 at the east ring column's edge; detailed
-  routing ends clean (`runs/spares.rst`, `runs/top-grt-lanes.rst`).
-- ECO 1's cone spans both lanes of the spine, so it opens M5 and M6 as
-  well as M1 to M4 (`doc/plan.rst`, ECO 1); its edit script names the base's
-  cells and stops on any other base.
+  routing leaves 354 tracks over the adjusted capacity, all with free
+  tracks (1,102 at 1.6, 713 at 1.5), mostly on M6; detailed routing
+  ends clean (`runs/spares.rst`, `runs/top-grt-lanes.rst`).
+- The register bridge's fix is tested by the bench of the bridge alone
+  (`make test-bridge`). The top's testbench, which the sign-off command's
+  mutants run, has no core reset after an acknowledge, so a mutant of the
+  reset branch's new term would survive there.
+- `ID` reads 0x4D4F5002 as on release 1.6's ECO 1 top, although the
+  bridge now behaves differently under a core reset.
+- ECO 1's metal change runs at commit 3f0f32f alone: its edit script names
+  release 1.6's base cells and stops on any other base.
 - The partition's hold at FF is +6.0 ps, met; the staging macros' early
   clock inside it shrank with the faster tree of 1.5, and the hold into the
   macros passes at sign-off (`runs/clock-trunk.rst`).
 - Mutant survivors of the release draw: partition 23 and 110 and top 98
-  survive in the sign-off command's count and are proved unobservable under
+  (as at 1.6) survive in the sign-off command's count and are proved unobservable under
   legal inputs (`make proofs`, `runs/mutant-proofs.rst`). The partition's
   `--release` run, which counts the design's own bench alone, also lists
   107, which only the partition's own bench catches. The bars pass.
