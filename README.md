@@ -28,7 +28,7 @@ the top from ECO 1's patched sources and through its ECO rounds, the
 sign-off command with `--record` at both levels, and the project's own
 checks, tests and proofs), the `--release` runs of both configurations on
 that build, and `make handoff` from it, unless a figure names another run.
-The log excerpts are in `runs/release-1.7.rst` and the release notes in
+`make signoff` passed all 26 of its steps. The log excerpts are in `runs/release-1.7.rst` and the release notes in
 `doc/release-1.7.rst`. Releases 1.6 (commit 3f0f32f, `doc/release-1.6.rst`),
 1.5 (commit 42dc594), 1.4 (commit 05a84d8), 1.3 (commit 2a811f1), 1.2
 (commit 8e772b3), 1.1 (commit 2cb77b7) and 1.0 (commit 56ede64) stay named;
