@@ -1,5 +1,5 @@
 # Project tests outside the sign-off bench: memory BIST, the latency probe and
-# the register bridge under core resets
+# the register bridge under core and APB resets
 
 # Keep the including Makefile's default goal
 OWN_GOAL := $(.DEFAULT_GOAL)
@@ -11,7 +11,7 @@ OWN_MODELS := tests/models/fakeram_256x128.sv $(OWN_CELLS)
 OWN_VERILATE := --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps
 OWN_SEED ?= 1
 
-.PHONY: test-bist test-bist-unit test-bist-top test-probe test-bridge test-bridge-probe
+.PHONY: test-bist test-bist-unit test-bist-top test-probe test-bridge test-bridge-probe test-apb-reset test-apb-reset-probe
 
 test-bist: test-bist-unit test-bist-top
 
@@ -143,5 +143,60 @@ test-bridge-probe:
 	done; \
 	if [ -n "$$misses" ]; then echo "test-bridge-probe failed, the bench did not fail the response check:$$misses"; exit 1; fi; \
 	echo "test-bridge-probe passed"
+
+# Register bridge alone under an APB reset at its minimum length, with clk
+# slow or stopped, in both simulators
+APB_RESET_BUILD := $(OWN_BUILD)/apb_reset
+apb_reset_sources = tests/bridge/mop_apb_reset_tb.sv $(addprefix rtl/,mop_pkg.sv mop_sync.sv mop_reset.sv mop_apb.sv mop_regs.sv)
+
+# Builds both simulations into folder $(1)
+define apb_reset_build
+mkdir -p $(1); \
+$(SIM_VERILATE) $(BRIDGE_VERILATE) --top-module mop_apb_reset_tb -Mdir $(1)/verilated $(apb_reset_sources) \
+  > $(1)/verilated.build.log 2>&1 || { tail -n 20 $(1)/verilated.build.log; exit 1; }
+endef
+
+# Runs the verilated bench with plusargs $(2) into log $(1).log, and the
+# simulator with the same plusargs into $(1).sim.log. Each run's exit status
+# is left in the shell variables verilated and sim.
+define apb_reset_run
+$(APB_RESET_BUILD)/verilated/Vmop_apb_reset_tb +verilator+seed+$(OWN_SEED) $(2) > $(1).log 2>&1; \
+verilated=$$?; \
+echo "verilated $(notdir $(1)): `grep -h '^APB RESET' $(1).log | tail -n 1`"; \
+$(SIM) $(BRIDGE_SIM_FLAGS) --top mop_apb_reset_tb $(apb_reset_sources) $(2) > $(1).sim.log 2>&1; \
+sim=$$?; \
+echo "sim $(notdir $(1)): `grep -h '^APB RESET' $(1).sim.log | tail -n 1`"; \
+grep -h -E '^(read|write) after|^clk .* failed$$' $(1).log | grep -v ' 0 of '
+endef
+
+# Passes when both runs end with APB RESET PASS
+test-apb-reset:
+	@rm -rf $(APB_RESET_BUILD)
+	@$(call apb_reset_build,$(APB_RESET_BUILD))
+	@$(call apb_reset_run,$(APB_RESET_BUILD)/rule,); \
+	misses=""; \
+	if [ "$$verilated" -ne 0 ] || [ "`grep '^APB RESET' $(APB_RESET_BUILD)/rule.log | tail -n 1`" != "APB RESET PASS" ]; then misses="$$misses verilated"; fi; \
+	if [ "$$sim" -ne 0 ] || [ "`grep '^APB RESET' $(APB_RESET_BUILD)/rule.sim.log | tail -n 1`" != "APB RESET PASS" ]; then misses="$$misses sim"; fi; \
+	if [ -n "$$misses" ]; then echo "test-apb-reset failed:$$misses"; exit 1; fi; \
+	echo "test-apb-reset passed"
+
+# The same bench against two resets that break the rule: presetn for 4 pclk
+# cycles with no clk count, and a stopped clk that runs again only 3 pclk
+# cycles after presetn rises. Passes only when every run fails the data check.
+test-apb-reset-probe:
+	@rm -rf $(APB_RESET_BUILD)/probe
+	@test -x $(APB_RESET_BUILD)/verilated/Vmop_apb_reset_tb || { $(call apb_reset_build,$(APB_RESET_BUILD)); }
+	@mkdir -p $(APB_RESET_BUILD)/probe
+	@misses=""; \
+	$(call apb_reset_run,$(APB_RESET_BUILD)/probe/pclk_only,+reset_clk=0); \
+	for log in pclk_only.log pclk_only.sim.log; do \
+	  grep -q '^APB RESET FAIL data [1-9]' $(APB_RESET_BUILD)/probe/$$log || misses="$$misses $$log"; \
+	done; \
+	$(call apb_reset_run,$(APB_RESET_BUILD)/probe/late_clock,+restart_late=3); \
+	for log in late_clock.log late_clock.sim.log; do \
+	  grep -q '^APB RESET FAIL data [1-9]' $(APB_RESET_BUILD)/probe/$$log || misses="$$misses $$log"; \
+	done; \
+	if [ -n "$$misses" ]; then echo "test-apb-reset-probe failed, the bench did not fail the data check:$$misses"; exit 1; fi; \
+	echo "test-apb-reset-probe passed"
 
 .DEFAULT_GOAL := $(OWN_GOAL)
