@@ -12,7 +12,7 @@ include tools/tools.mk
 
 .PHONY: help
 help:
-	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-source bench-eco1 synth-top-eco1 eqcheck-top-eco1 eco1-top flat-top clock-latency handoff sender-hold well-taps spares-part spares-top"
+	@echo "targets: ci signoff bench test-bist test-bist-netlist test-probe test-bridge test-apb-reset proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase model flow-part flow-top eco-top eco1-source bench-eco1 synth-top-eco1 eqcheck-top-eco1 eco1-top flat-top clock-latency handoff sender-hold well-taps spares-part spares-top"
 
 # Sign-off checks that need only the sources; mutants join once the
 # testbench passes.
@@ -51,7 +51,7 @@ ci:
 # failures are the next work.
 SIGNOFF_STEPS := signoff-part-layout signoff-part signoff-part-own \
   signoff-top-layout signoff-top signoff-top-own well-taps well-taps-probe wells-rule wells-rule-probe flat-top clock-latency clock-latency-probe port-budgets \
-  test-bist test-bist-netlist test-probe test-bridge test-bridge-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
+  test-bist test-bist-netlist test-probe test-bridge test-bridge-probe test-apb-reset test-apb-reset-probe bench-random proofs proofs-probe proofs-lane15 proofs-bist-rule proofs-vbase layout-digests
 
 .PHONY: signoff signoff-part-layout signoff-part signoff-part-own signoff-top-layout signoff-top signoff-top-own
 signoff-part-layout:

@@ -59,7 +59,9 @@ Clock                     Period    Insertion        Insertion        Insertion
 ``scan_clk``              10 ns     292 to 470       228 to 373       194 to 323
 ========================  ========  ===============  ===============  ===============
 
-Either clock may run slower than rated, at any ratio to the other. The
+Either clock may run slower than rated, at any ratio to the other, and
+``clk`` may stop outside both resets. A slow ``clk`` lengthens ``presetn``,
+whose minimum counts ``clk`` cycles too (Resets). The
 8-cycle bound on an APB access (Interface specification, APB interface and
 registers) holds at the rated clocks.
 
@@ -95,7 +97,7 @@ inside the macro (two stages each).
 Reset          Minimum length                              Clock that runs
 =============  ==========================================  ==================
 ``rst_n``      8 ``clk`` cycles                            ``clk`` must run
-``presetn``    4 ``pclk`` cycles
+``presetn``    4 ``pclk`` cycles and 12 ``clk`` cycles     ``clk`` must run
 =============  ==========================================  ==================
 
 Whenever both resets are asserted together, at power-up or later, ``rst_n``

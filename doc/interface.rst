@@ -415,9 +415,20 @@ setup. After it the producer starts again at slot 0, and setup returns its
 credits once ``ro_credit_ready`` is high.
 
 Minimum lengths: ``rst_n`` low for at least 8 ``clk`` cycles, and ``presetn``
-low for at least 4 ``pclk`` cycles. During ``rst_n``, ``clk`` must run.
-Outside ``rst_n``, ``clk`` may stop at any time. An APB access then waits
-until it runs again.
+low for at least 4 ``pclk`` cycles and 12 ``clk`` cycles. During either
+reset, ``clk`` must run. Outside both resets, ``clk`` may stop at any time.
+An APB access then waits until it runs again.
+
+``presetn`` counts ``clk`` cycles because the core side of the bridge sees an
+APB reset only as the fall of the request. A request can still leave at the
+second ``pclk`` edge after ``presetn`` falls, and the core can raise its
+acknowledge up to 4 ``clk`` cycles later (two synchronizer stages, the access
+cycle and the acknowledge). The APB side launches the next request once its
+synchronized acknowledge reads low, so that acknowledge must reach it before
+``presetn`` rises. Otherwise the next access completes with the abandoned
+access's response and is never done. ``presetn`` must therefore outlast
+2 ``pclk`` and 4 ``clk`` cycles, and 4 ``pclk`` and 12 ``clk`` cycles
+exceed that by at least 2 ``clk`` cycles at any ratio of the two clocks.
 
 Whenever both resets are asserted together, at power-up or later, ``rst_n``
 must rise no earlier than ``presetn``. The APB side's reset acts only after

@@ -375,7 +375,9 @@ registers that drive its inputs, which covers the macro's 50 ps hold with few
 delay cells.
 
 ``rst_n`` and ``presetn`` are asynchronous at the top and each synchronized in
-the spine. ASAP7's scan flip-flops have no asynchronous reset, so every
+the spine. The core side of the bridge sees an APB reset only as the fall of
+the request, so ``presetn``'s minimum length counts ``clk`` cycles as well as
+``pclk`` cycles, and ``clk`` must run through it. ASAP7's scan flip-flops have no asynchronous reset, so every
 flip-flop has a synchronous reset or none, and the handshake outputs are also
 forced low by their raw reset pin. The partitions take a synchronous reset
 from the spine's reset pipeline, and the spine's own logic waits the same

@@ -42,6 +42,16 @@ and the timing of `scan_en` in shift at both levels and in flat timing.
 Open: the wells `tool:` row, the top's power against release 1.3's (now
 0.16 mW over), and the top's global-route overflow (now 354 tracks).
 
+Since release 1.7, the Interface specification and the integration notes
+give `presetn` a minimum of 4 `pclk` cycles and 12 `clk` cycles, with
+`clk` running through either reset. A slow or stopped `clk` could
+otherwise let the core acknowledge an abandoned access after `presetn`
+rose, and the next access then completed with that access's response and
+was never done. The RTL is unchanged, so every figure above and below is
+still release 1.7's. The bench of the bridge under an APB reset (`make
+test-apb-reset`, 22,400 cases, `runs/apb-reset-length.rst`) passes at the
+new length and fails at the old one.
+
 ## Release 1.7
 
 | Configuration | Sign-off (`make signoff`, `--record`) | `signoff run --release` |
@@ -377,6 +387,7 @@ installed on the build machine. Murphi models need the Debian package
 | `make layout-digests` | The DEFs' checksums and the GDS streams' checksums with their dates zeroed, which identify the layout |
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
 | `make test-bridge`, `make test-bridge-probe` | The register bridge alone under a core reset after the acknowledge, 6,800 cases (`runs/bridge-reset.rst`), and the bench failing on a copy with the old reset branch |
+| `make test-apb-reset`, `make test-apb-reset-probe` | The register bridge alone under an APB reset at its minimum length with `clk` from 943 ps to 100 ns or stopped, 22,400 cases (`runs/apb-reset-length.rst`), and the bench failing with `presetn` at 4 `pclk` cycles alone and with `clk` stopped past the reset |
 | `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make spares-part`, `make spares-top` | The spare cell clusters of each routed level by kind, their ties, loads and clocks, and the figures with and without them; `make spares-part-probe` and `make spares-top-probe` see the check fail on a DEF with one spare removed or untied |
@@ -423,6 +434,11 @@ project's own misses under keys without a colon.
   reset branch's new term would survive there.
 - `ID` reads 0x4D4F5002 as on release 1.6's ECO 1 top, although the
   bridge now behaves differently under a core reset.
+- The margin of `presetn`'s minimum length over its bound (2 `pclk` and
+  4 `clk` cycles) is counted, not simulated: the bridge's bench is
+  two-state, so it cannot show a synchronizer resolving at the edge next to
+  a change, and lengths of 5 to 8 `clk` cycles pass there although they
+  leave no margin at some clock ratios (`runs/apb-reset-length.rst`).
 - ECO 1's metal change runs at commit 3f0f32f alone: its edit script names
   release 1.6's base cells and stops on any other base.
 - The partition's hold at FF is +6.0 ps, met; the staging macros' early
