@@ -47,9 +47,10 @@ Bench
 4 ``pclk`` and 6 ``clk`` cycles. ``presetn`` stays low for its minimum under
 the rule plus 0 to 5 ns, and the next access starts its setup phase at the
 first ``pclk`` edge after ``presetn`` rises. The phase of ``pclk`` to ``clk``
-moves from case to case. Four variants cover ``clk`` running or stopped
-inside the access until ``presetn`` falls, and the abandoned access alone or
-right after a completed read of ``ID``. An abandoned write of 1 to
+moves from case to case. Eight variants cover ``clk`` running or stopped
+inside the access until ``presetn`` falls, the abandoned access alone or
+right after a completed read of ``ID``, and ``presetn`` alone or with
+``rst_n`` low over the same time. An abandoned write of 1 to
 ``BIST_CTRL`` is followed by a read of ``ID``, which must return 0x4D4F5001
 (the base revision's value, which the bench's RTL holds), and an abandoned
 read of ``STATUS`` by a write of 1 to ``BIST_CTRL``, which must give one
@@ -63,7 +64,7 @@ that runs again only 3 ``pclk`` cycles after ``presetn`` rises
 Results
 -------
 
-Runs on the RTL of release 1.7 (the bridge is unchanged since), 22,400 cases
+Runs on the RTL of release 1.7 (the bridge is unchanged since), 44,800 cases
 each, both simulator modes giving the same counts for the rule and the two
 probes. The sweep of the ``clk`` count used the verilated bench of ``make
 test-apb-reset`` with ``+reset_clk=N``.
@@ -71,28 +72,31 @@ test-apb-reset`` with ``+reset_clk=N``.
 =======================  ==========  ============  ================================
 ``presetn`` length       Wrong data  Lost writes   ``clk`` periods with a failure
 =======================  ==========  ============  ================================
-4 ``pclk`` (old rule)    862         428           10, 14, 20, 30, 40 and 100 ns
-4 ``pclk``, 3 ``clk``    435         213           10, 14, 20, 30, 40 and 100 ns
+4 ``pclk`` (old rule)    1,674       1,022         10, 14, 20, 30, 40 and 100 ns
+4 ``pclk``, 3 ``clk``    803         553           10, 14, 20, 30, 40 and 100 ns
 4 ``pclk``, 4 ``clk``    26          3             10 and 14 ns
 4 ``pclk``, 5 ``clk``    0           0
-4 ``pclk``, 6 ``clk``    0           0
 4 ``pclk``, 8 ``clk``    0           0
 4 ``pclk``, 12 ``clk``   0           0             (the rule; ``make test-apb-reset``)
-Restart 3 ``pclk`` late  274         274           every period
+Restart 3 ``pclk`` late  548         548           every period
 =======================  ==========  ============  ================================
+
+With both resets, ``rst_n`` takes ``presetn``'s length, so under the old
+rule and at 3 ``clk`` cycles it also falls short of its own 8 ``clk``
+cycles at a slow ``clk``; 1,406 and 708 of those failures had both resets.
 
 ::
 
   verilated rule: APB RESET PASS
   sim rule: APB RESET PASS
-  read after an abandoned write: 11200 cases, 0 wrong data, 0 writes taken twice, 0 timed out
-  write after an abandoned read: 11200 cases, 0 with pslverr, 0 writes lost or doubled, 0 timed out
+  read after an abandoned write: 22400 cases, 0 wrong data, 0 writes taken twice, 0 timed out
+  write after an abandoned read: 22400 cases, 0 with pslverr, 0 writes lost or doubled, 0 timed out
   test-apb-reset passed
-  verilated pclk_only: APB RESET FAIL data 862, write 428, watchdog 0
-  verilated late_clock: APB RESET FAIL data 274, write 274, watchdog 0
+  verilated pclk_only: APB RESET FAIL data 1674, write 1022, watchdog 0
+  verilated late_clock: APB RESET FAIL data 548, write 548, watchdog 0
   test-apb-reset-probe passed
 
-At 4 ``clk`` cycles, 27 of the 29 failures followed a completed read, whose
+At 4 ``clk`` cycles, 27 of the 29 failures followed a completed read and none had both resets, whose
 acknowledge held the next request back to the second ``pclk`` edge after
 ``presetn`` fell. For example, at a 10 ns ``clk`` the request left 20 ns after
 the fall. Counted from the ``pclk`` edge before the fall, ``presetn``

@@ -133,6 +133,7 @@ module mop_apb_reset_tb;
   bit  write_first;
   bit  stop_case;
   bit  back_to_back;
+  bit  both_resets;
   int  fall_index;
   int  clock_offset;
   int  fall_delay;
@@ -173,6 +174,13 @@ module mop_apb_reset_tb;
     return "";
   endfunction
 
+  function automatic string reset_name();
+    if (both_resets) begin
+      return "presetn and rst_n";
+    end
+    return "presetn";
+  endfunction
+
   function automatic string clock_name();
     if (stop_case) begin
       return $sformatf("clk stopped from %0d ps", stop_delay);
@@ -181,8 +189,8 @@ module mop_apb_reset_tb;
   endfunction
 
   function automatic string case_name();
-    return $sformatf("clk %0d ps, %s%s, %s, presetn falls %0d ps into the access for %0d ps", core_period,
-                     before_name(), access_names(), clock_name(), fall_delay, reset_length);
+    return $sformatf("clk %0d ps, %s%s, %s, %s fall %0d ps into the access for %0d ps", core_period,
+                     before_name(), access_names(), clock_name(), reset_name(), fall_delay, reset_length);
   endfunction
 
   // clk runs unless stopped, low while stopped. pclk starts clock_offset
@@ -282,7 +290,8 @@ module mop_apb_reset_tb;
     apb_penable = 1'b0;
   endtask
 
-  // presetn, and the clock stop that it ends
+  // presetn, with rst_n over the same time when both_resets is set, and the
+  // clock stop that they end
   task automatic apb_reset();
     int minimum;
 
@@ -299,11 +308,15 @@ module mop_apb_reset_tb;
       #(fall_delay);
     end
     presetn = 1'b0;
+    if (both_resets) begin
+      rst_n = 1'b0;
+    end
     if (restart_late < 0) begin
       clk_stopped = 1'b0;
     end
     #(reset_length);
     presetn = 1'b1;
+    rst_n = 1'b1;
     reset_rise = $time;
     if (restart_late >= 0) begin
       repeat (restart_late) @(posedge pclk);
@@ -328,8 +341,9 @@ module mop_apb_reset_tb;
     #1;
     apb_penable = 1'b1;
 
-    // 8 pclk cycles at the rated clocks, 10 clk cycles more at a slow clk
-    limit = 8 + 10 * core_period / APB_PERIOD;
+    // 8 pclk cycles at the rated clocks, 14 clk cycles more at a slow clk,
+    // which covers the core's reset pipeline after both resets
+    limit = 8 + 14 * core_period / APB_PERIOD;
     waits = 0;
     @(posedge pclk);
     while (apb_pready !== 1'b1 && waits < limit) begin
@@ -433,12 +447,13 @@ module mop_apb_reset_tb;
     for (int clock_index = 0; clock_index < CLOCKS; clock_index++) begin
       if (only_clock >= 0 && clock_index != only_clock) continue;
       for (int kind = 0; kind < 2; kind++) begin
-        for (int variant = 0; variant < 4; variant++) begin
+        for (int variant = 0; variant < 8; variant++) begin
           for (int fall = 0; fall < falls; fall++) begin
             core_period = CORE_PERIODS[clock_index];
             write_first = (kind == 0);
             stop_case = variant[0];
             back_to_back = variant[1];
+            both_resets = variant[2];
             fall_index = fall;
             clock_offset = 1 + (fall * OFFSET_STEP) % core_period;
             fall_delay = fall * ((4 * APB_PERIOD + 6 * core_period) / falls);
@@ -457,7 +472,7 @@ module mop_apb_reset_tb;
 
     for (int clock_index = 0; clock_index < CLOCKS; clock_index++) begin
       $display("clk %0d ps: %0d of %0d cases failed", CORE_PERIODS[clock_index], clock_misses[clock_index],
-               8 * falls);
+               16 * falls);
     end
     $display("read after an abandoned write: %0d cases, %0d wrong data, %0d writes taken twice, %0d timed out",
              cases[0], data_misses[0], write_misses[0], watchdog_misses[0]);

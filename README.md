@@ -49,7 +49,7 @@ otherwise let the core acknowledge an abandoned access after `presetn`
 rose, and the next access then completed with that access's response and
 was never done. The RTL is unchanged, so every figure above and below is
 still release 1.7's. The bench of the bridge under an APB reset (`make
-test-apb-reset`, 22,400 cases, `runs/apb-reset-length.rst`) passes at the
+test-apb-reset`, 44,800 cases, `runs/apb-reset-length.rst`) passes at the
 new length and fails at the old one.
 
 ## Release 1.7
@@ -387,7 +387,7 @@ installed on the build machine. Murphi models need the Debian package
 | `make layout-digests` | The DEFs' checksums and the GDS streams' checksums with their dates zeroed, which identify the layout |
 | `make test-bist`, `make test-probe` | The BIST and latency probe tests |
 | `make test-bridge`, `make test-bridge-probe` | The register bridge alone under a core reset after the acknowledge, 6,800 cases (`runs/bridge-reset.rst`), and the bench failing on a copy with the old reset branch |
-| `make test-apb-reset`, `make test-apb-reset-probe` | The register bridge alone under an APB reset at its minimum length with `clk` from 943 ps to 100 ns or stopped, 22,400 cases (`runs/apb-reset-length.rst`), and the bench failing with `presetn` at 4 `pclk` cycles alone and with `clk` stopped past the reset |
+| `make test-apb-reset`, `make test-apb-reset-probe` | The register bridge alone under an APB reset at its minimum length with `clk` from 943 ps to 100 ns or stopped, alone and with `rst_n`, 44,800 cases (`runs/apb-reset-length.rst`), and the bench failing with `presetn` at 4 `pclk` cycles alone and with `clk` stopped past the reset |
 | `make test-bist-netlist` | The BIST stuck-bit runs on the routed netlists of both levels |
 | `make scan-top`, `make reset-top` | Scan shift through every chain, and four-state reset, on the top's netlist |
 | `make spares-part`, `make spares-top` | The spare cell clusters of each routed level by kind, their ties, loads and clocks, and the figures with and without them; `make spares-part-probe` and `make spares-top-probe` see the check fail on a DEF with one spare removed or untied |
