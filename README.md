@@ -409,8 +409,9 @@ The sign-off command's open rows stand in `signoff/pending`, with the
 project's own misses under keys without a colon.
 
 - `mop_top:lvs:wells` is a `tool:` row, tried again at this release with
-  the sign-off command at version 1.6d: 1,248 partition n-wells without a
-  tap, as at 1.5 and 1.6 (1,200 at 1.4). Cut down to one n-well, the
+  the sign-off command at version 1.6d, and once more on the same layout
+  after the command was reinstalled at that version: 1,248 partition
+  n-wells without a tap, as at 1.5 and 1.6 (1,200 at 1.4). Cut down to one n-well, the
   partition passes drc and lvs at its own level and fails in a small top
   with nothing touching it, and passes with its taps given the top's own
   tap master (`runs/wells-cut.rst`). A partition n-well fails exactly when
